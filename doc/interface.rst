@@ -55,7 +55,7 @@ crossbar and partition queue, window and line buffer, and every register of the
 register file, including the enable bit, the hash masks and the counters. Elements
 held in the SSU are lost. The host must clear its own credit counters with the same
 rst_n, because the SSU issues its initial credits again only after software sets the
-enable bit (section 2.3). Egress valid is low from the first cycle of the domain's
+enable bit (section 2.2). Egress valid is low from the first cycle of the domain's
 reset until the first merged write after it. A register access that is pending
 when rst_n is asserted is completed at the register port without taking effect
 (section 4.3).
@@ -110,13 +110,14 @@ pulses ingp_credit once in each of 12 consecutive cycles, starting within 8 cycl
 the clk-domain write of the enable bit. This happens once for each rst_n: the
 enable bit cannot be cleared except by rst_n.
 
-The input buffer is sized for a host that launches the element using a returned
-credit at most 4 cycles after the cycle in which it samples ingp_credit high. A slower
-host is served correctly, at a lower rate.
+The host's turnaround T is counted in cycles of clk. A host that samples ingp_credit
+high at edge n and presents an element with that credit so that it is captured at edge
+n + 1 + T has turnaround T, so an immediate host has T = 0. The input buffer is sized
+for T of up to 4. A slower host is served correctly, at a lower rate.
 
 An element that arrives while the port holds no free entry breaks the protocol. It is
 discarded, counted in OVERFLOW, and no credit is returned for it. The same happens to
-an element that arrives before the initial credits have been issued.
+an element that arrives before the first of the initial credits has been issued.
 
 2.3 Address decode
 ------------------
@@ -168,16 +169,18 @@ one element per cycle into each partition. On a workload of four elements per cy
 with channel and bank uniformly random, rows within 64 per bank and every egress
 always ready, the SSU accepts at least 3,800 elements per 1,000 cycles.
 
-An element that meets no contention is written into its bank queue at the sixth
-clock edge after the edge that captures it at the pins, the same for every channel.
+An element that meets no contention is written into its bank queue at edge 6, where
+the edge that captures it at the pins is edge 1. The latency is the same for every
+channel.
 
 A partition whose egress is held can fill. Its 16 bank queues then hold 16 elements
 each, and the crossbar keeps elements for it in the input buffers. Once every input
 buffer is full of elements for held channels, all four ports stop accepting, since no
-credit returns. With one egress held, at most 256 + 16 + 4 x 12 elements for its
-channel are held in the SSU, counted from the window, the bank queues and the input
-buffers, plus those in the pipeline registers. Nothing is lost, and the ports resume
-in order once the egress is released.
+credit returns. With one egress held, the elements for its channel that the SSU can
+hold are bounded by the bank credits (16 for each of 16 banks, which cover the bank
+queues and the elements on their way to them), the WINDOW_DEPTH entries of the
+window, the four line buffers and the egress register, and 12 in each input buffer.
+Nothing is lost, and the ports resume in order once the egress is released.
 
 3 Egress ports
 ==============
@@ -233,10 +236,11 @@ the elements had been written one by one in the order of section 2.4.
 --------------------
 
 egc_pre tells the SSU that the controller has closed the open row of a bank. When
-bit 4 is 1, bits [3:0] name the bank. A notice is only a scheduling hint: it changes
-which write is formed next and never which bytes are written. A notice in the same
-cycle as the selection of an element of the same bank is applied first, so the row
-that the selection opens stays open. Notices are ignored while rst_n is asserted.
+bit 4 is 1, bits [3:0] name the bank. A notice is only a scheduling hint. It changes
+which write is formed next and never which bytes are written. Inside the partition, a
+notice that meets the selection of an element of the same bank in one cycle is applied
+first, so the row that the selection opens stays open. Notices are ignored while
+rst_n is asserted.
 
 4 Register port
 ===============
@@ -264,7 +268,8 @@ An access is transferred at each rising edge of reg_clk at which reg_req and reg
 are both 1. The host holds reg_req, reg_we, reg_addr and reg_wdata unchanged from the
 cycle in which it raises reg_req until that edge. reg_ack is 1 for exactly one cycle
 for each access. The host may start the next access in the cycle after the transfer.
-An access takes at most 12 cycles of reg_clk when clk runs at 850 MHz.
+Outside a reset, an access takes at most 12 cycles of reg_clk when clk runs at
+850 MHz.
 
 4.3 Accesses across a reset
 ---------------------------
@@ -309,7 +314,7 @@ Address    Name              Access  Reset       Description
 
 Counters are 32 bits wide, wrap at 2^32, and are cleared only by rst_n. ACCEPTED
 counts every element captured with ingp_valid, including dropped and discarded
-ones.
+ones. Under the credit protocol it equals the elements taken with a credit.
 
 4.5 Status register
 -------------------
@@ -321,6 +326,7 @@ Bits        Field             Description
 ==========  ================  ===========================================================
 [0]         enable            Copy of CTRL bit 0
 [1]         credits_issued    The initial credits have all been sent
+[3:2]       reserved          Zero
 [7:4]       buffer_busy       Bit p is 1 while input buffer p holds an element
 [15:8]      egress_valid      Bit c is egc_valid of channel c
 [31:16]     reserved          Zero

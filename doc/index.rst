@@ -1,0 +1,20 @@
+=======================
+Tickhill-SSU Documents
+=======================
+
+Tickhill-SSU is the bank-aware scatter scheduler of the HBM base die, built in the
+ASAP7 PDK at 850 MHz. Its documents are listed in the following table.
+
+==================  ================================  ==============================
+File                Title                             Contents
+==================  ================================  ==============================
+interface.rst       Tickhill-SSU Ports and Registers  Ports, registers and visible
+                                                      behaviour
+specification.rst   Tickhill-SSU Specification        Architecture, floorplan,
+                                                      clocking, timing targets and
+                                                      verification plan
+design_review.rst   Tickhill-SSU Design Review        Findings of the plan review,
+                                                      with fixes and covering tests
+integration.rst     Tickhill-SSU Integration Notes    Connections, bring-up and
+                                                      hand-off views
+==================  ================================  ==============================

@@ -1,0 +1,677 @@
+===========================
+Tickhill-SSU Specification
+===========================
+
+The SSU is the bank-aware scatter scheduler of the HBM base die, and one SSU serves
+an eight-channel quadrant. It takes random 8-byte scatter writes from four host
+credit links, decodes each address to channel, bank, row and column, and steers the
+elements through a 4x8 crossbar to eight channel partitions. Each partition queues
+its elements by bank, selects the oldest element that hits its bank's open row,
+gathers the queued elements of the same 32-byte line in arrival order, and issues one
+byte-merged line write to its memory controller.
+
+The design is built in the ASAP7 PDK at 850 MHz (1.176 ns). The ports, registers and
+visible behaviour are defined in Tickhill-SSU Ports and Registers, and are not
+repeated here.
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The design has two levels. The partition ssu_channel is hardened once and placed
+eight times in orientation R0. The following table gives the estimated cell counts,
+which the first synthesis will replace.
+
+=============  ====================  ==================  ===========================
+Level          Instances             Cells (estimate)    SRAMs (fakeregfile_128x64)
+=============  ====================  ==================  ===========================
+ssu_channel    u_chan0 to u_chan7    26,000 each         3 each
+ssu_top        one                   16,000 (top only)   none
+=============  ====================  ==================  ===========================
+
+The only sizing parameter is WINDOW_DEPTH of ssu_channel. It is planned at 16, may be
+set from 8 to 24, and is fixed once the first synthesis has counted cells.
+
+1.2 Units of the top
+--------------------
+
+The top decodes the addresses and steers the elements. Because the address is
+decoded before the crossbar, the element bus to a partition carries 100 bits and a
+valid instead of the 136 bits of the raw element. The units of the top are listed in
+the following table.
+
+==================  ==============================================================
+Unit                Function
+==================  ==============================================================
+ssu_ingress (x4)    Ingress register, address decode and check, 12-entry input
+                    buffer, credit counter and credit return
+ssu_hash            Address decode, one in each ssu_ingress
+ssu_xbar            Bank credits, registered request vectors, two-iteration
+                    round-robin allocator, 4:1 multiplexers and output registers
+ssu_transport (x8)  One register stage toward each partition, placed beside it,
+                    and one stage back for the free return
+ssu_regs            Register file in the clk domain (hash masks, enable,
+                    starvation limit, counters, status)
+ssu_reg_cdc         Register front end in the reg_clk domain, four-phase
+                    handshake through ssu_sync with held address and data
+ssu_reset           Reset synchronizers with test bypass
+==================  ==============================================================
+
+1.3 Units of the partition
+--------------------------
+
+Elements enter a partition from the crossbar and leave it as merged line writes. The
+units of the partition are listed in the following table.
+
+==================  ==============================================================
+Unit                Function
+==================  ==============================================================
+ssu_chan_ingest     Input register, head and tail of 16 bank queues of 16
+                    entries, SRAM write
+ssu_queue_ram       Two data SRAMs and one meta SRAM behind ssu_regfile_128x64
+ssu_refill          Moves one entry per cycle from a bank queue to a free window
+                    slot and returns a free pulse
+ssu_window          WINDOW_DEPTH entries with age matrix, hit bits, same-row and
+                    same-line matrices, and the select loop
+ssu_open_rows       Open row of each bank
+ssu_merge           Byte merge of a gathered line into a free line buffer
+ssu_line_buffers    Four line buffers, issued in allocation order
+ssu_egress          Egress register with a skid buffer
+==================  ==============================================================
+
+Clock gates are ICG cells behind the wrapper ssu_clock_gate, and synchronizers are
+two-flop cells behind ssu_sync. Both levels use them.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Two clocks enter the top, and they are asynchronous to each other. The following
+table gives their periods in the two modes.
+
+=========  ==========  ==========  ==============================================
+Clock      func        shift       Domain
+=========  ==========  ==========  ==============================================
+clk        1.176 ns    10 ns       All logic except the register front end
+reg_clk    10 ns       10 ns       ssu_reg_cdc
+=========  ==========  ==========  ==============================================
+
+The clocks meet only in ssu_reg_cdc. The request, the acknowledge and the clk
+domain's reset status cross through ssu_sync. Address, write data and read data are
+held stable by the sending side while the handshake runs and are not synchronized.
+The test enable of each clock gate is tied to scan_en so that all registers shift.
+
+2.2 Resets
+----------
+
+Each clock has a separate active-low reset, rst_n for clk and reg_rst_n for reg_clk.
+Both are asserted and released synchronously to their clock, because no ASAP7
+scan flop has an asynchronous reset. ssu_reset synchronizes each reset through
+ssu_sync and bypasses the synchronizer in test_mode.
+
+rst_n must be held for at least 16 cycles of clk and 4 cycles of reg_clk, whichever
+is longer, and reg_rst_n for at least 4 cycles of reg_clk (Tickhill-SSU Ports and
+Registers, section 1.2). The reg_clk term of rst_n is needed because the front end
+must see the clk domain's reset status through its synchronizer before it can abort a
+pending access.
+
+A reset of the clk domain alone clears all clk-domain state, including the enable
+bit, the hash masks, the counters, the input buffers, the credit counters and the
+partitions, and the elements held in the SSU are lost. The host clears its credit
+counters with the same rst_n. A register access that is pending when rst_n is
+asserted is completed without effect. After its reset the clk side ignores the
+request line until it has seen it low, and the front end acknowledges the
+interrupted access with read data zero once the clk domain reports the end of its
+reset. An old write therefore cannot set the enable bit under reset-value hash
+masks.
+
+A reset of the reg_clk domain alone clears only the front end. The full rules for a
+reset of one domain are given in Tickhill-SSU Ports and Registers, sections 1.3 and
+4.3. No port accepts a transfer while the logic behind it is in reset.
+
+2.3 Modes
+---------
+
+The design has two modes, which are set as given in the following table.
+
+=======  =========  ===========  ===========  ============
+Mode     scan_en    test_mode    clk          reg_clk
+=======  =========  ===========  ===========  ============
+func     0          0            850 MHz      100 MHz
+shift    1          1            100 MHz      100 MHz
+=======  =========  ===========  ===========  ============
+
+Each scan chain holds registers of one clock domain only. The 20 chains are assigned
+in Tickhill-SSU Ports and Registers, section 5.
+
+3 Element path
+==============
+
+3.1 Latency
+-----------
+
+An element is captured at the pins, decoded and checked, and written with its request
+bit into the input buffer. When the crossbar grants it, it passes the crossbar output
+register and the transport stage to the partition's input register, which writes it
+into its bank queue. The following table gives the register that holds an element at
+each clock edge when it meets no contention.
+
+======  =========================================================
+Edge    Register
+======  =========================================================
+1       Ingress register at the pins
+2       Decoded element and its request bit in the input buffer
+3       Crossbar output register
+4       Transport stage beside the partition
+5       Partition input register
+6       Data and meta written to the queue SRAMs
+======  =========================================================
+
+The specification's limit is seven edges, the same for all channels. The design uses
+six. All eight transport paths have one register stage, so the latency does not
+depend on the channel.
+
+3.2 Ordering
+------------
+
+Elements from one port to one address keep their port order. Within an input buffer
+only the oldest waiting element of a given channel and bank may request the crossbar
+(section 4.2), and from there the bank queue, the window's age order and the line
+buffers' allocation order keep the order. Elements from different ports to one
+address are ordered by the crossbar grant, and that order is free (Tickhill-SSU Ports
+and Registers, section 2.4).
+
+4 Crossbar and credits
+======================
+
+4.1 Host credits and input buffer size
+--------------------------------------
+
+Each port has an input buffer of 12 entries and returns one credit for each freed
+entry. A credit is owed when an entry leaves toward the crossbar and when an element
+is dropped at the address check. Both can happen in one cycle, so owed credits wait
+in a counter and ingp_credit pulses at most once a cycle.
+
+The buffer is sized for a host that launches an element at most 4 cycles after it
+samples ingp_credit high (Tickhill-SSU Ports and Registers, section 2.2). An element
+that leaves the buffer at edge 3 sets ingp_credit at edge 4, and the host samples it
+at edge 5. A host that launches in the next cycle has its element captured at edge 7,
+so the credit loop is 6 cycles without contention, and a host with the full
+turnaround of 4 cycles makes it 9 cycles. The throughput target of 3,800 elements per
+1,000 cycles asks 0.95 elements per cycle of each port, so the average loop must stay
+within N / 0.95 cycles for N entries. The following table gives this bound.
+
+=========  ===============  ==============  ================  ==========================
+Entries    Host turnaround  Loop without    Loop allowed at   Margin for crossbar waits
+                            contention      0.95 per cycle
+=========  ===============  ==============  ================  ==========================
+8          1 cycle          6 cycles        8.4 cycles        2.4 cycles
+8          4 cycles         9 cycles        8.4 cycles        none (3,556 per 1,000)
+12         4 cycles         9 cycles        12.6 cycles       3.6 cycles
+=========  ===============  ==============  ================  ==========================
+
+Eight entries miss the target with a slow host before any contention, so the buffers
+hold 12. The cycle-level model must show at least 3,900 elements per 1,000 cycles on
+the workload of section 10.2 at 12 entries and a host turnaround of 4 cycles before
+the crossbar RTL is written.
+
+After rst_n no credit is issued until software sets the enable bit. The SSU then
+issues the 12 initial credits once for each rst_n, because the enable bit is set-only
+and cleared only by rst_n, and the hash masks can be written only while it is 0
+(Tickhill-SSU Ports and Registers, sections 2.2 and 4.4). No element is therefore
+decoded under masks that are being changed.
+
+4.2 Request rule
+----------------
+
+An entry of an input buffer is eligible when it is the oldest waiting element of its
+channel and bank in that buffer and its channel and bank hold a bank credit. Any
+eligible entry may leave, so a channel that is short of credits does not stop the
+other channels. The oldest-per-channel-and-bank condition keeps two writes of one
+port to one address in order when both wait for the same credit.
+
+Eligibility is computed one cycle ahead from the bank credits less the grants of the
+current cycle and from the buffer after those grants, and is registered as a request
+vector of 8 bits for each port. The allocation cycle then holds only the allocator
+and the 4:1 multiplexer. When a port is matched to a channel it sends its oldest
+eligible element of that channel.
+
+4.3 Allocator
+-------------
+
+The allocator makes two grant and accept iterations in one cycle, with round-robin
+pointers at the outputs and inputs. A second iteration is needed to reach the
+throughput target, because with one iteration two channels that grant the same port
+waste one grant. It fits the cycle only because the request vectors are registered.
+
+4.4 Bank credits and transport
+------------------------------
+
+The crossbar keeps a credit counter for each of the 16 banks of each of the 8
+channels, each starting at 16, the depth of a bank queue. It takes one credit for
+each element sent and returns one for each free pulse (free_valid, free_bank) of that
+channel. A bank queue therefore cannot overflow, and the partition never refuses an
+element.
+
+Each ssu_transport holds one register stage toward its partition, placed beside it,
+and one stage back for the free pulse.
+
+5 Partition
+===========
+
+5.1 Bank queues and SRAMs
+-------------------------
+
+A partition holds 16 bank queues of 16 entries, 256 entries in all, in three
+fakeregfile_128x64 macros. An entry's index is {bank[3:0], position[3:0]}, where the
+position is its place in the bank queue. Index bit 0 selects one of the two data
+SRAMs, and bits [7:1] give the word that holds the 64-bit data. The meta SRAM holds
+two 32-bit meta entries in each word at address bits [7:1], the even entry in bits
+[31:0] and the odd entry in bits [63:32], and each is written under the mask of its
+half. The bank is the queue index and is not stored. The following table gives the
+meta entry.
+
+=========  ============  =========================================
+Bits       Field         Source
+=========  ============  =========================================
+[15:0]     row           in_row
+[21:16]    column        in_col
+[23:22]    slot          in_slot
+[31:24]    byte mask     in_be
+=========  ============  =========================================
+
+ssu_chan_ingest writes the data and the meta entry at the tail of the element's bank
+queue in the cycle after the input register (edge 6).
+
+5.2 Refill
+----------
+
+ssu_refill picks a non-empty bank queue in round-robin order whenever a window slot is
+free, reads the entry at its head, and loads it into the free slot. It moves one entry
+per cycle and sends one free pulse for each entry moved.
+
+Two neighbouring entries share a meta word, so the refill can read a word in the
+cycle in which ssu_chan_ingest writes the other half. The macro defines no result for
+that case. The refill therefore waits one cycle whenever its meta word equals the word
+written in that cycle. The model of the macro returns X and fires an assertion on such
+a collision. The data SRAMs cannot collide, because neighbouring entries sit in
+different data SRAMs and the refill does not read an entry that is being written.
+
+A slot freed by a gather in cycle n is read by the merge in cycle n+1. The refill may
+load it at the end of cycle n+1 at the earliest.
+
+5.3 Window
+----------
+
+The window holds WINDOW_DEPTH entries, each with its bank, row, column, slot, byte
+mask and data. An age matrix orders them by load time. Each entry has a hit bit, which
+is set while its row equals the open row of its bank. The same-row matrix marks pairs
+of entries with the same bank and row, and the same-line matrix marks pairs with the
+same bank, row and column. A bank-match vector for each bank marks that bank's
+entries and is kept outside the select loop. ssu_open_rows holds the open row of each
+bank, set by each selection and cleared by a precharge notice, and all rows are
+closed after reset.
+
+The row and line comparisons are made once, when an entry is loaded. The entry is
+compared with the open row of its bank and with each other entry, which sets its hit
+bit and its row and column of the two matrices, and it becomes the youngest entry. The
+comparison uses the state after the current cycle's update:
+
+* the next-state open row of the bank, which is the row opened by the current
+  selection, or closed if a notice closes it, or else the current open row
+* only the entries that stay valid, which are valid and not gathered in this cycle
+
+Against the current open row, an entry loaded in the cycle that opens another row of
+its bank would keep a stale hit bit. Against a gathered entry, it would keep a stale
+same-line bit, and that bit could later pull the bytes of a refilled slot into another
+line's write. For the same reason the gather is also ANDed with valid.
+
+5.4 Select loop
+---------------
+
+The select loop takes one cycle. It runs when a line buffer is free for the next
+cycle's merge, and its steps are:
+
+1. Qualify the valid entries whose hit bit is set.
+2. Select the oldest qualified entry, or the oldest valid entry if none is
+   qualified.
+3. Gather the selected entry's row of the same-line matrix, ANDed with valid.
+4. Update the window. The gathered entries are cleared, the hit bits of the selected
+   entry's row of the same-row matrix are set, and the hit bits of the other entries
+   of that bank are cleared. The selected row becomes the open row of its bank.
+
+Because the comparisons are outside the loop, its depth is about 22 logic levels by
+estimate, which fits 1.176 ns at the SS corner.
+
+5.5 Merge and line buffers
+--------------------------
+
+ssu_merge runs in the cycle after the selection, from the captured gather vector. It
+places byte b of an element with slot s at byte 8s+b of the line, and where several
+gathered elements enable one byte, the youngest of them wins. The line's mask is the
+union of their byte enables. A line whose mask is zero, because all its elements have
+a zero byte enable, frees its line buffer without a write, since a transfer cannot
+carry a zero mask.
+
+The four line buffers are issued in allocation order, so two writes of one line leave
+in the order in which they were formed.
+
+5.6 Egress
+----------
+
+ssu_egress holds the egress register and a skid buffer, so eg_ready is registered
+inside the partition and eg_valid does not wait for it. The transfer rules are given
+in Tickhill-SSU Ports and Registers, section 3.1, and the command layout in section
+3.2.
+
+6 Special cases
+===============
+
+6.1 Precharge notice and its race
+---------------------------------
+
+A precharge notice on eg_pre closes the open row of its bank and clears the hit bits
+of that bank's entries through the bank-match vector. It is registered at the
+partition pins and reaches the window one cycle later. If a notice and a selection in
+the same bank meet in one cycle at the window, the notice is applied first and the
+selected row stays open, because the selected write will open that row again at the
+controller.
+
+A notice can also refer to a precharge that the controller made before it received
+writes that are still in the line buffers or the egress register. The window then
+treats as closed a row that those writes will open again. Both races cost scheduling
+quality only. A notice changes which write is formed next and never which bytes are
+written.
+
+6.2 Starvation limit
+--------------------
+
+A row that keeps receiving hits can hold back an entry of another row of its bank. The
+window therefore counts the selections that pass the oldest entry. When the count
+reaches STARVE_LIMIT, the next selection is the oldest entry whether it hits or not.
+The count restarts whenever the oldest entry leaves the window. STARVE_LIMIT at 0
+disables forcing. At the reset value of 0x20, the oldest entry is selected or
+gathered by the 33rd selection at the latest.
+
+6.3 Held egress
+---------------
+
+A held egress fills its partition and then stops all four ports. When egc_ready of one
+channel stays low, its partition stops selecting once its line buffers are full, and
+its window and bank queues fill. About one element in eight is for the held channel,
+which is about half an element per cycle at the workload's rate, so its 256 queue
+entries and 16 window entries fill in roughly 550 cycles (an estimate at a
+WINDOW_DEPTH of 16). The input buffers then fill with elements for that channel, and
+all four ports stop because no credit returns. The number of elements held for the
+channel is bounded in Tickhill-SSU Ports and Registers, section 2.5. Nothing is lost,
+and the ports resume in order once the egress is released.
+
+A channel that is only short of bank credits for a while does not stop the others,
+because any eligible entry may leave its input buffer.
+
+7 Floorplan
+===========
+
+7.1 Die
+-------
+
+The die is an L. The test and repair controller takes the northeast corner, about one
+third of the width and half of the height, and the notch is a hard placement and
+routing blockage on all layers. The eight partitions stand in one row along the south
+edge in channel order, each in R0, with plain channels of at most 10 um between them.
+Each partition's egress pins face the south edge and drop straight to the die's
+egress pins through a band of port buffers, so the partition pitch of about 90 um is
+also the pitch of the controllers' egress connections. The following table gives the
+regions with their first sizes.
+
+=========================  ==========================  ======================================
+Region                     First size                  Contents
+=========================  ==========================  ======================================
+Partition (x8)             80 x 92 um                  ssu_channel at 53% utilization after
+                                                       halos
+South band                 4 um, full width            Egress port buffers
+Channel above partitions   20 um, full width           Transport stages, buses to the
+                                                       partitions under the notch, clock spine
+Northwest region           about 473 x 116 um          Ingress, decode, input buffers,
+                                                       crossbar, registers
+Notch                      about 237 x 116 um          Test and repair controller
+Die bounding box           about 710 x 232 um          Final value set at RTL freeze
+=========================  ==========================  ======================================
+
+The width follows from eight partitions of 80 um and seven channels of 10 um, which
+give 710 um. The south half holds the band, the partitions and the channel, 4 + 92 +
+20 = 116 um, and the notch takes the other half, so the die is 232 um high. The
+crossbar stands in the south of the northwest region near the middle of the partition
+row, so that one transport stage reaches partitions 0 and 7, about 340 um away.
+
+The ingress pins are on the north edge west of the notch, the egress pins on the
+south edge in channel order, and the register pins on the west edge. clk and rst_n
+enter on the north edge, reg_clk and reg_rst_n on the west edge, and the test pins
+are on the north edge beside the notch.
+
+7.2 Partition size
+------------------
+
+The partition is 80 um wide to keep the controller pitch, and its height follows from
+the cell area of the first synthesis at 53% utilization after halos. The
+estimate for 26,000 cells (about 5,000 scan flops and 21,000 other cells) is 3,050 to
+3,500 um2. Each macro is 8.36 x 33.6 um, and with a halo of 2.16 um it blocks
+12.68 x 37.92 um, so the three macros take 3 x 480.8 = 1,442 um2. The following table
+derives the height.
+
+===============  ===========  ==========================  ==========
+Case             Cell area    Partition area              Height
+===============  ===========  ==========================  ==========
+Smallest         3,050 um2    5,755 + 1,442 = 7,197 um2   90.0 um
+Largest          3,500 um2    6,604 + 1,442 = 8,046 um2   100.6 um
+First guess      3,140 um2    5,918 + 1,442 = 7,360 um2   92.0 um
+===============  ===========  ==========================  ==========
+
+A column of three macros on one edge would be 100.8 um tall and would fix the height
+above that, with a utilization of only 39% to 45% by estimate. The macros
+are therefore split over two edges (section 7.3).
+
+7.3 Inside the partition
+------------------------
+
+Data flows from the north edge to the south edge. The ingress, free return,
+configuration, clock, reset and test pins are on the north edge, and the egress and
+precharge pins on the south edge. The macro's pins are on its west side. The two
+data SRAMs stand against the east edge in R0 and the meta SRAM against the west edge
+in MY, so that each pin face looks into the logic. The window, merge and line
+buffers fill the middle.
+
+The following table gives the pin count of each edge, counted from the port list in
+Tickhill-SSU Ports and Registers, section 6.1. An edge of 80 um holds 2,222 tracks of
+M3 and 1,666 of M5.
+
+=======  =====  ===========  ================
+Edge     Pins   Layers       Tracks used
+=======  =====  ===========  ================
+North    122    M3 and M5    3.1%
+South    335    M3 and M5    8.6%
+=======  =====  ===========  ================
+
+7.4 Channels and the notch
+--------------------------
+
+The buses to the partitions under the notch cannot cross it, so they run east in the
+channel above the partitions on M4 and M6, with M7 over the partitions for the
+vertical drops. Each north pin of a partition except the clock needs a wire, so
+partitions 5, 6 and 7 need 3 x 121 = 363 wires there. The 20 um channel has 416
+tracks on M4 and 312 on M6, about 700 in all. The channels between partitions carry
+no logic.
+
+8 Power and layers
+==================
+
+Each level routes its signals and builds its grid on the layers given in the
+following table.
+
+=============  ==============  ===================  ===================  ============
+Level          Signal layers   Power grid           Supply pins          IR share
+=============  ==============  ===================  ===================  ============
+ssu_channel    M2 to M6        up to M6             M6 straps            1%
+ssu_top        M2 to M7        mesh on M8 and M9    M9, to base-die      2%
+                                                    bumps
+=============  ==============  ===================  ===================  ============
+
+The top's mesh is fed from base-die bumps on a 50 um pitch for each rail. Static IR
+drop is split as 1% inside a partition and 2% at the top, 3% of the supply in
+all. Each SRAM counts 5 mW, 120 mW for the 24 macros. SLVT cells stay at or below 35%
+of each level's cells.
+
+9 Timing targets
+================
+
+9.1 Corners and margins
+-----------------------
+
+Timing is closed in both modes at the corners given in the following table.
+
+=======  ==================  ==============================
+Corner   Conditions          Checks
+=======  ==================  ==============================
+SS       0.63 V, 100 C       Setup and hold
+FF       0.77 V, 0 C         Setup and hold
+=======  ==================  ==============================
+
+The margins and limits are given in the following table.
+
+=================================  ==================================================
+Item                               Value
+=================================  ==================================================
+On-chip variation                  5% early and late, on cells and nets
+SRAM macros                        10%, because they have only a typical view
+                                   (0.7 V, 25 C)
+Clock uncertainty                  35 ps setup, 8 ps hold, on both clocks
+Clock slew at register pins        60 ps at most, at the typical corner
+=================================  ==================================================
+
+9.2 Port budgets
+----------------
+
+A budget is the part of the clock period taken outside the SSU. Inputs may arrive that
+long after the clock edge, and outputs must be valid that long before the next one.
+Budgets count from the mean clock arrival at the registers, with BUFx2_ASAP7_75t_R as
+the driver and 10 fF as the load on all ports. The budgets of the top are given in
+the following table.
+
+==============  ===================  ===================  ===============
+Interface       Ports                Budget               Modes
+==============  ===================  ===================  ===============
+Ingress         ingp_*               590 ps               func
+Egress          egc_*                470 ps               func
+Register        reg_*                4 ns on reg_clk      func and shift
+Other ports     all others           30% of the period    shift
+==============  ===================  ===================  ===============
+
+The partition ports other than clk and the test pins are registered inside the
+partition, so each budget gives the top the share that its path needs. The func-mode
+budgets of the partition are given in the following table. The test pins have 30%
+of the period in both modes, and so do all other ports in shift mode.
+
+====================================  ==========================  ========
+Ports                                 Far end                     Budget
+====================================  ==========================  ========
+in_*                                  Transport stage             300 ps
+free_valid, free_bank                 Transport stage             300 ps
+rst_n, cfg_starve_limit               Register area of the top    700 ps
+eg_ready, eg_pre                      South band                  600 ps
+eg_valid, eg_data, eg_mask, eg_cmd    South band                  600 ps
+====================================  ==========================  ========
+
+The south band thus has 600 - 470 = 130 ps in each direction between a partition pin
+and a die pin, which covers the port buffer and 4 um of wire. All eight placed
+instances must meet these budgets.
+
+9.3 Clock crossings
+-------------------
+
+Paths between clk and reg_clk are bounded with a maximum delay of 1.176 ns, without
+clock latency, and carry no hold check. The held address and data are stable for at
+least two cycles of the receiving clock before they are used, so this bound is safe.
+
+10 Verification plan
+====================
+
+10.1 Models
+-----------
+
+The reference model defines the memory image of each channel from the accepted
+elements in the order of Tickhill-SSU Ports and Registers, section 2.4. The testbench
+is self-checking against it. ``make model`` runs the following models:
+
+* a Murphi model of the messages (credit link, crossbar order, bank queues, window,
+  merge and line buffers), at the smallest size where requests collide
+* a Murphi model of the select pipeline, cycle by cycle, which proves that a merge
+  reads only bytes of its line
+* the cycle-level model of the credit loop and the allocator, which must show at
+  least 3,900 elements per 1,000 cycles (section 4.1)
+
+10.2 Testbench runs
+-------------------
+
+Each run is selected by a plusarg, checks each merged write against the reference
+model, and ends by checking that each port holds 12 credits and that memory equals the
+model. The host model launches with a turnaround of 1 to 4 cycles. The runs are given
+in the following table.
+
+=====================  ====================================================================
+Run                    Stimulus and check
+=====================  ====================================================================
++test=workload         Four elements per cycle for at least 20,000 cycles, channel and
+                       bank uniformly random, rows within 64 per bank, egress always
+                       ready, host turnaround 4 cycles. It prints
+                       ``FIGURE ingest_per_kcycle``, the elements taken with a credit
+                       per 1,000 cycles over all four ports, which must be at least
+                       3,800.
++test=collisions       Repeated lines and addresses across ports, a slot freed by a
+                       gather and refilled with another line in the next cycle
+                       (section 5.3), and a notice in the cycle of a selection in its
+                       bank.
++test=streams          One port writing addr += 8 into one bank, and two elements of one
+                       bank reaching an empty queue with an even head. The SRAM
+                       collision assertion must not fire.
++test=backpressure     Random egress ready, with repeated addresses from one port while
+                       their bank credit is exhausted.
++test=held_egress      One egc_ready held low for 2,000 cycles. All ports stall and then
+                       resume without loss or reorder.
++test=bad_addr         Addresses with bits [63:34] or [2:0] set mixed into full traffic.
+                       All credits return.
++test=registers        Register map and reset values, CTRL set-only, hash mask writes
+                       ignored while enabled, initial credits once per rst_n, access
+                       time within 12 cycles of reg_clk.
++test=resets           rst_n alone in mid-traffic with no credit before the enable and
+                       correct decode after it, reg_rst_n alone, and rst_n during a
+                       pending register write of the enable bit.
++test=hash             Random addresses and hash masks decoded against the model.
+=====================  ====================================================================
+
+The testbench must also run under Verilator, which sign-off uses.
+
+10.3 Assertions
+---------------
+
+The following assertions are part of the design and the testbench:
+
+* window selection: the selected entry is the oldest entry whose row equals its bank's
+  open row, computed without the hit bits, unless none hits or the starvation limit
+  forces the oldest entry
+* SRAM collision: no read of a word in the cycle in which it is written
+* egress: eg_valid holds with its data until the transfer, and eg_mask is not zero
+* partition boundary: no element is sent to a bank without a credit
+
+10.4 Sign-off
+-------------
+
+Sign-off runs at both levels against the specification's limits in signoff/. Flat
+setup and hold with extracted parasitics across both levels, in both modes and at SS
+and FF, are run by a project script that reports the partition boundary paths for each
+instance. The placed slack of the allocation cycle is reported separately, because the
+second allocator iteration depends on it. The synthesized and routed netlists are
+proven equivalent to the RTL. Utilization is checked at placement against 53%.
