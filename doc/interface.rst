@@ -397,4 +397,6 @@ The top sends an element only to a bank queue with a free entry, and the partiti
 never refuses one. It accepts one element per cycle. The top counts 16 credits for
 each bank, takes one for each element sent and returns one for each free pulse, so a
 bank queue can never overflow. Every input and output of the partition is registered
-inside it, except clk, the test pins and the scan chains.
+inside it, except clk, the test pins, the scan chains and eg_ready. eg_ready reaches
+only the load enables of the egress register and its skid register, because a
+registered ready could not meet the handshake of section 3.1.
