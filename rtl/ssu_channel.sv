@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ssu_channel #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 24
 ) (
   // Clock, reset and test
   input  logic         clk,
