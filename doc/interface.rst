@@ -29,8 +29,9 @@ reg_rst_n     in     reg_clk      Register port reset, active low
 
 Both resets may be asserted and released at any time, independently of each other
 and of the other clock. Each is taken through a two-stage synchronizer into its own
-domain, so assertion and release act on the domain's registers two to three cycles
-of that clock after the pin changes.
+domain, so assertion and release act on the top's registers two to three cycles of
+that clock after the pin changes. The partitions follow two cycles of clk later,
+through the transport stage and their own reset register.
 
 1.2 Minimum reset lengths
 -------------------------

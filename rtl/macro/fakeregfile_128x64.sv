@@ -35,8 +35,10 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Enables are unknown until the reset has reached the wrapper, so only a
+  // known collision is flagged.
   always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("fakeregfile_128x64: read of word %0d while it is written", raddr_in);
   end
 

@@ -1,0 +1,95 @@
+// ============================================================================
+// ssu_transport.sv : register stage between crossbar and partition
+// ============================================================================
+
+module ssu_transport (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+
+  // From the crossbar
+  input  logic        element_valid,
+  input  logic [99:0] element_payload,
+  input  logic [7:0]  starve_limit,
+
+  // To the partition
+  output logic        partition_rst_n,
+  output logic        in_valid,
+  output logic [3:0]  in_bank,
+  output logic [15:0] in_row,
+  output logic [5:0]  in_col,
+  output logic [1:0]  in_slot,
+  output logic [7:0]  in_be,
+  output logic [63:0] in_data,
+  output logic [7:0]  cfg_starve_limit,
+
+  // Free return
+  input  logic        partition_free_valid,
+  input  logic [3:0]  partition_free_bank,
+  output logic [15:0] free_banks
+);
+
+  logic        reset_stage_n;
+  logic        payload_clk;
+  logic [99:0] payload;
+
+  // Reset toward the partition
+  always_ff @(posedge clk) begin
+    reset_stage_n <= rst_n;
+  end
+
+  // In test mode the reset reaches the partition as directly as the rest of
+  // the domain, without the pipeline register
+  assign partition_rst_n = test_mode ? rst_n : reset_stage_n;
+
+  // Element stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= element_valid;
+    end
+  end
+
+  // Payload, gated by the valid
+  ssu_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (element_valid),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload <= element_payload;
+  end
+
+  // Element fields
+  assign in_bank = payload[99:96];
+  assign in_row  = payload[95:80];
+  assign in_col  = payload[79:74];
+  assign in_slot = payload[73:72];
+  assign in_be   = payload[71:64];
+  assign in_data = payload[63:0];
+
+  // Configuration copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_starve_limit <= 8'h20;
+    end else begin
+      cfg_starve_limit <= starve_limit;
+    end
+  end
+
+  // Free return stage, decoded to keep it short at the crossbar
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_banks <= '0;
+    end else if (partition_free_valid) begin
+      free_banks <= 16'h0001 << partition_free_bank;
+    end else begin
+      free_banks <= '0;
+    end
+  end
+
+endmodule
