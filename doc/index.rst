@@ -13,8 +13,9 @@ interface.rst       Tickhill-SSU Ports and Registers  Ports, registers and visib
 specification.rst   Tickhill-SSU Specification        Architecture, floorplan,
                                                       clocking, timing targets and
                                                       verification plan
-design_review.rst   Tickhill-SSU Design Review        Findings of the plan review,
-                                                      with fixes and covering tests
+design_review.rst   Tickhill-SSU Design Review        Findings of the plan review
+                                                      and changes made in the RTL,
+                                                      with covering tests
 integration.rst     Tickhill-SSU Integration Notes    Connections, bring-up and
                                                       hand-off views
 ==================  ================================  ==============================

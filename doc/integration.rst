@@ -61,8 +61,9 @@ Software brings the SSU up in the following order:
 2. Write HASH_MASK0 to HASH_MASK6.
 3. Write STARVE_LIMIT if its reset value does not suit. It can also be written later.
 4. Write 1 to bit 0 of CTRL to set the enable bit.
-5. Each host port then receives its 12 initial credits. Bit 1 of STATUS shows when
-   they have all been sent.
+5. Each host port then receives its 12 initial credits in consecutive cycles. The host
+   samples the first of them 3 clk edges after the clk-domain write of CTRL. Bit 1 of
+   STATUS is set once all four ports have received theirs.
 
 The enable bit can only be cleared by rst_n, and the hash masks ignore writes while it
 is set. To change the hash, rst_n must be asserted, and the sequence repeated from
@@ -81,9 +82,10 @@ Each host port keeps a credit counter for its input buffer. The host must:
 * keep address bits [63:34] and [2:0] at zero, because other addresses are dropped
 
 A slower host is served correctly at a lower rate. An element sent without a credit is
-discarded and counted in OVERFLOW. The SSU keeps the order of writes from one port to
-one address, and the order between ports is free (Tickhill-SSU Ports and Registers,
-section 2.4).
+discarded and counted in OVERFLOW, whatever its address, and earns no credit. This
+includes an element captured before the host can have sampled its first credit. The
+SSU keeps the order of writes from one port to one address, and the order between
+ports is free (Tickhill-SSU Ports and Registers, section 2.4).
 
 The ingress budget is 590 ps outside the SSU, counted from the mean clock arrival at
 its registers, so the host should drive ingp_valid, ingp_addr, ingp_data and ingp_be
@@ -96,8 +98,12 @@ Each egress port carries merged line writes under valid/ready (Tickhill-SSU Port
 and Registers, section 3.1). The controller takes a write at each edge where
 egc_valid and egc_ready are both 1, and may drive egc_ready from egc_valid. It
 applies only the bytes that egc_mask enables, and applies the writes of a channel in
-transfer order. The
-channel is given by the port, and egc_cmd carries bank, row and column (section 3.2).
+transfer order. The channel is given by the port, and egc_cmd carries bank, row and
+column (section 3.2).
+
+egc_ready is not registered inside the SSU. It reaches only the load enables of the
+partition's egress register and skid register, so egc_valid never waits for it. A line
+whose elements enable no byte is not issued, so egc_mask is never zero.
 
 egc_pre carries a precharge notice, {valid, bank[3:0]}, for one bank per cycle. The
 controller should send a notice whenever it closes the open row of a bank, whatever
@@ -117,13 +123,16 @@ egress outputs in registers and drive egc_ready and egc_pre from registers.
 The register master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all
 four until a cycle in which reg_ack is 1. reg_ack is 1 for one cycle per access, and
 reg_rdata is valid in that cycle. The next access may start in the following cycle.
-Outside a reset an access takes at most 12 cycles of reg_clk.
+Outside a reset an access ends at the fifth reg_clk edge, counted from the first edge
+that samples reg_req, and never takes more than 12 cycles.
 
 An access made while rst_n is asserted waits. If rst_n is asserted while an access is
 pending, the access completes without effect once the clk domain leaves reset, with
-reg_rdata at zero. A write that is pending when reg_rst_n is asserted may or may not
-take effect, so the register master should be reset with reg_rst_n. The register port
-budget is 4 ns of the 10 ns reg_clk period.
+reg_rdata at zero, unless the clk domain acknowledged it before the front end saw the
+reset. Such an access completes normally, and a read returns its data. A write never
+has an effect that survives rst_n. A write that is pending when reg_rst_n is asserted
+may or may not take effect and is not acknowledged, so the register master should be
+reset with reg_rst_n. The register port budget is 4 ns of the 10 ns reg_clk period.
 
 5 Scan
 ======
@@ -131,9 +140,11 @@ budget is 4 ns of the 10 ns reg_clk period.
 The SSU has 20 scan chains on scan_in[19:0] and scan_out[19:0]. Chains 0 to 15 are
 the two chains of each partition, chains 16 to 18 hold the top's clk-domain
 registers, and chain 19 its reg_clk-domain registers (Tickhill-SSU Ports and
-Registers, section 5). The partition chains are estimated at about 2,500 registers
-each. The modes are
-set as given in the following table.
+Registers, section 5). The first synthesis of the top counted 9,361 registers, which
+puts about 3,100 on each of chains 16 to 18 and fewer than 100 on chain 19. A trial
+synthesis of the partition at a WINDOW_DEPTH of 24 counted about 6,100 registers, or
+about 3,050 on each partition chain. The modes are set as given in the following
+table.
 
 =======  =========  ===========  ==================  =============================
 Mode     scan_en    test_mode    Clocks              Port budget
@@ -142,8 +153,9 @@ func     0          0            850 and 100 MHz     As in sections 2 to 4
 shift    1          1            both 100 MHz        30% of the period
 =======  =========  ===========  ==================  =============================
 
-In test_mode the reset synchronizers are bypassed, so the test controller drives
-rst_n and reg_rst_n directly.
+In test_mode the reset synchronizers and the reset registers toward and inside the
+partitions are bypassed, so the test controller drives rst_n and reg_rst_n directly to
+every register.
 
 6 Physical integration
 ======================

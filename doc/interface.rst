@@ -118,7 +118,8 @@ for T of up to 4. A slower host is served correctly, at a lower rate.
 
 An element that arrives while the port holds no free entry breaks the protocol. It is
 discarded, counted in OVERFLOW, and no credit is returned for it. The same happens to
-an element that arrives before the first of the initial credits has been issued.
+an element captured less than two clk edges after the edge that raises the first
+ingp_credit pulse since rst_n.
 
 2.3 Address decode
 ------------------
@@ -138,7 +139,9 @@ bank             hash bits [6:3]
 ===============  =========================================================================
 
 An element whose address has a non-zero bit in [63:34] or in [2:0] is dropped. It is
-counted in DROPPED, its credit is returned, and nothing is written for it.
+counted in DROPPED, its credit is returned, and nothing is written for it. An element
+discarded under section 2.2 is not checked. It is counted in OVERFLOW only and earns
+no credit.
 
 A line is identified by channel, bank, row and column. Byte b of an element with slot
 s is byte 8s+b of its line.
@@ -150,10 +153,10 @@ Every accepted element with a legal address is written exactly once into the lin
 that its address decodes to, merged with other elements of that line.
 
 Two elements from the same port to the same byte are written in their arrival order,
-so the later one's data remains in memory. Within one input buffer, only the oldest
-waiting element of a given channel and bank may request the crossbar, so elements of
-one port to one bank keep their order up to the bank queue, and the bank queue,
-window and line buffers keep it from there.
+so the later one's data remains in memory. Within one input buffer, an element never
+leaves before an older element of the same channel and bank, so elements of one port
+to one bank keep their order up to the bank queue, and the bank queue, window and
+line buffers keep it from there.
 
 Two elements from different ports to the same byte are ordered by the crossbar grant,
 and that order is free. After both have been written, memory holds the data of one of
@@ -180,7 +183,8 @@ buffer is full of elements for held channels, all four ports stop accepting, sin
 credit returns. With one egress held, the elements for its channel that the SSU can
 hold are bounded by the bank credits (16 for each of 16 banks, which cover the bank
 queues and the elements on their way to them), the WINDOW_DEPTH entries of the
-window, the four line buffers and the egress register, and 12 in each input buffer.
+window, the four line buffers, the egress register and its skid register, and 12 in
+each input buffer.
 Nothing is lost, and the ports resume in order once the egress is released.
 
 3 Egress ports
@@ -231,7 +235,8 @@ of its elements enable the same byte, the byte holds the data of the youngest of
 in arrival order at the partition. Two writes of the same line are issued in the
 order in which they were formed. Applying the writes of a channel in transfer order,
 with each write changing only the bytes that its mask enables, leaves memory as if
-the elements had been written one by one in the order of section 2.4.
+the elements had been written one by one in the order of section 2.4. If every
+element of a merged line has byte enable zero, no write is issued for it.
 
 3.4 Precharge notice
 --------------------
@@ -281,7 +286,9 @@ that it is out of reset and the previous handshake has ended.
 
 When rst_n is asserted while an access is pending, the access takes no effect. The
 front end completes it with reg_ack once the clk domain reports the end of its reset,
-with reg_rdata equal to zero. The clk domain ignores the request line after its reset
+with reg_rdata equal to zero. The exception is an access that the clk domain
+acknowledged before the front end saw the reset. It completes normally, a read
+returns its data, and a write is cleared by the reset. The clk domain ignores the request line after its reset
 until it has seen it low, so the interrupted access can never be performed late.
 
 4.4 Register map
@@ -326,7 +333,7 @@ The following table gives the fields of STATUS.
 Bits        Field             Description
 ==========  ================  ===========================================================
 [0]         enable            Copy of CTRL bit 0
-[1]         credits_issued    The initial credits have all been sent
+[1]         credits_issued    All four ports have sent their initial credits
 [3:2]       reserved          Zero
 [7:4]       buffer_busy       Bit p is 1 while input buffer p holds an element
 [15:8]      egress_valid      Bit c is egc_valid of channel c
@@ -350,8 +357,9 @@ scan_out          out    20      Chain outputs
 
 Chain 2c+k (k = 0, 1) is chain k of partition c. Chains 16 to 18 hold the clk-domain
 registers of the top and chain 19 its reg_clk-domain registers. Each chain holds
-registers of one clock domain only. In test_mode the two reset synchronizers are
-bypassed, so rst_n and reg_rst_n act directly.
+registers of one clock domain only. In test_mode the reset synchronizers and the reset
+registers of the transport stages and partitions are bypassed, so every register sees
+rst_n and reg_rst_n directly.
 
 6 Partition ssu_channel
 =======================

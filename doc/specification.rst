@@ -21,18 +21,27 @@ repeated here.
 ----------
 
 The design has two levels. The partition ssu_channel is hardened once and placed
-eight times in orientation R0. The following table gives the estimated cell counts,
-which the first synthesis will replace.
+eight times in orientation R0. The following table gives the planned cell counts,
+the counts of the first synthesis and the fakeregfile_128x64 macros of each level. The
+counts are synthesis results, not sign-off results.
 
-=============  ====================  ==================  ===========================
-Level          Instances             Cells (estimate)    SRAMs (fakeregfile_128x64)
-=============  ====================  ==================  ===========================
-ssu_channel    u_chan0 to u_chan7    26,000 each         3 each
-ssu_top        one                   16,000 (top only)   none
-=============  ====================  ==================  ===========================
+=============  ==================  =============  ==========================  ======
+Level          Instances           Planned cells  First synthesis             SRAMs
+=============  ==================  =============  ==========================  ======
+ssu_channel    u_chan0 to u_chan7  26,000 each    16,728 at WINDOW_DEPTH 16,  3 each
+                                                  and about 26,000 at 24 in
+                                                  a trial
+ssu_top        one                 16,000 own     35,322 own, of which 9,361  none
+                                                  are registers
+=============  ==================  =============  ==========================  ======
 
-The only sizing parameter is WINDOW_DEPTH of ssu_channel. It is planned at 16, may be
-set from 8 to 24, and is fixed once the first synthesis has counted cells.
+The only sizing parameter is WINDOW_DEPTH of ssu_channel, which may be set from 8 to
+24. It is set to 24, because the count of a trial synthesis at that depth comes
+nearest the planned 26,000 cells.
+
+The top has about twice its planned cells. Most of the excess is in the credit lookup
+of each of the 48 input buffer entries, which picks one bit out of the 128 bank
+credits, and in the 128 bank credit counters.
 
 1.2 Units of the top
 --------------------
@@ -46,12 +55,14 @@ the following table.
 Unit                Function
 ==================  ==============================================================
 ssu_ingress (x4)    Ingress register, address decode and check, 12-entry input
-                    buffer, credit counter and credit return
+                    buffer with its age matrix, credit counter and credit return
 ssu_hash            Address decode, one in each ssu_ingress
-ssu_xbar            Bank credits, registered request vectors, two-iteration
-                    round-robin allocator, 4:1 multiplexers and output registers
-ssu_transport (x8)  One register stage toward each partition, placed beside it,
-                    and one stage back for the free return
+ssu_xbar            128 bank credit counters, registered request vectors,
+                    two-iteration round-robin allocator, 4:1 multiplexers and
+                    output registers
+ssu_transport (x8)  One register stage toward each partition for the element,
+                    the partition reset and the starvation limit, placed beside
+                    the partition, and one stage back for the free return
 ssu_regs            Register file in the clk domain (hash masks, enable,
                     starvation limit, counters, status)
 ssu_reg_cdc         Register front end in the reg_clk domain, four-phase
@@ -68,17 +79,19 @@ units of the partition are listed in the following table.
 ==================  ==============================================================
 Unit                Function
 ==================  ==============================================================
-ssu_chan_ingest     Input register, head and tail of 16 bank queues of 16
-                    entries, SRAM write
+ssu_chan_ingest     Input register, head and tail pointers of 16 bank queues of
+                    16 entries, SRAM write
 ssu_queue_ram       Two data SRAMs and one meta SRAM behind ssu_regfile_128x64
-ssu_refill          Moves one entry per cycle from a bank queue to a free window
-                    slot and returns a free pulse
-ssu_window          WINDOW_DEPTH entries with age matrix, hit bits, same-row and
-                    same-line matrices, and the select loop
-ssu_open_rows       Open row of each bank
-ssu_merge           Byte merge of a gathered line into a free line buffer
-ssu_line_buffers    Four line buffers, issued in allocation order
-ssu_egress          Egress register with a skid buffer
+ssu_refill          Moves one entry per cycle from a bank queue into the lowest
+                    free window entry and returns a free pulse
+ssu_window          WINDOW_DEPTH entries held in registers, with age, same-bank,
+                    same-row and same-line matrices, hit bits, the select loop
+                    and the starvation counter
+ssu_open_rows       Precharge notice register and the open row of each bank
+ssu_merge           Byte merge of a gathered line from the window registers
+ssu_line_buffers    Four line buffers, reserved at selection and issued in
+                    allocation order
+ssu_egress          Egress register and skid register
 ==================  ==============================================================
 
 Clock gates are ICG cells behind the wrapper ssu_clock_gate, and synchronizers are
@@ -111,7 +124,12 @@ The test enable of each clock gate is tied to scan_en so that all registers shif
 Each clock has a separate active-low reset, rst_n for clk and reg_rst_n for reg_clk.
 Both are asserted and released synchronously to their clock, because no ASAP7
 scan flop has an asynchronous reset. ssu_reset synchronizes each reset through
-ssu_sync and bypasses the synchronizer in test_mode.
+ssu_sync, so the top's registers act on a reset 2 to 3 cycles of its clock after the
+pin changes. The partitions act on rst_n 4 to 5 cycles of clk after the pin, because
+the reset also passes a register in the transport stage and the partition's own reset
+register, which starts the partition's reset tree inside the partition. In test_mode
+the synchronizers and both reset registers are bypassed, and every register sees the
+reset pins directly.
 
 rst_n must be held for at least 16 cycles of clk and 4 cycles of reg_clk, whichever
 is longer, and reg_rst_n for at least 4 cycles of reg_clk (Tickhill-SSU Ports and
@@ -123,15 +141,21 @@ A reset of the clk domain alone clears all clk-domain state, including the enabl
 bit, the hash masks, the counters, the input buffers, the credit counters and the
 partitions, and the elements held in the SSU are lost. The host clears its credit
 counters with the same rst_n. A register access that is pending when rst_n is
-asserted is completed without effect. After its reset the clk side ignores the
-request line until it has seen it low, and the front end acknowledges the
-interrupted access with read data zero once the clk domain reports the end of its
-reset. An old write therefore cannot set the enable bit under reset-value hash
-masks.
+asserted ends in one of two ways. If the front end sees the clk domain's acknowledge
+before it sees the reset, the access completes normally and a read returns its data.
+Otherwise the front end drops its request and acknowledges the access with read data
+zero once the clk domain reports the end of its reset. After its reset the clk side
+ignores the request line until it has seen it low, so an interrupted access is never
+performed late, and an old write cannot set the enable bit under reset-value hash
+masks. A write that was performed before the reset reached the registers is cleared
+by it.
 
-A reset of the reg_clk domain alone clears only the front end. The full rules for a
-reset of one domain are given in Tickhill-SSU Ports and Registers, sections 1.3 and
-4.3. No port accepts a transfer while the logic behind it is in reset.
+A reset of the reg_clk domain alone clears only the front end. An access that it
+interrupts may still be performed in the clk domain, and it is not acknowledged. The
+front end starts no new access until the clk domain has lowered the acknowledge of
+the interrupted one. The rules for a reset of one domain are given in Tickhill-SSU
+Ports and Registers, sections 1.3 and 4.3. No port accepts a transfer while the logic
+behind it is in reset.
 
 2.3 Modes
 ---------
@@ -146,7 +170,22 @@ shift    1          1            100 MHz      100 MHz
 =======  =========  ===========  ===========  ============
 
 Each scan chain holds registers of one clock domain only. The 20 chains are assigned
-in Tickhill-SSU Ports and Registers, section 5.
+in Tickhill-SSU Ports and Registers, section 5. The chains are stitched in the layout
+flow, and the RTL drives scan_out low.
+
+2.4 Register access
+-------------------
+
+An access passes from reg_clk to clk through the four-phase handshake of
+ssu_reg_cdc. Outside a reset it takes 5 edges of reg_clk, counted from the first edge
+that samples reg_req to the transfer, against the specification's limit of 12.
+
+The counter events are registered before they are counted, so a counter changes one
+cycle after its event is registered. ACCEPTED, DROPPED and OVERFLOW change at the
+second clk edge after the edge that captures the element at the pins. WRITES counts
+the cycles in which egc_valid and egc_ready are both 1, and changes at the first edge
+after the transfer. STATUS bit credits_issued is set once all four ports have sent
+their last initial credit.
 
 3 Element path
 ==============
@@ -158,32 +197,41 @@ An element is captured at the pins, decoded and checked, and written with its re
 bit into the input buffer. When the crossbar grants it, it passes the crossbar output
 register and the transport stage to the partition's input register, which writes it
 into its bank queue. The following table gives the register that holds an element at
-each clock edge when it meets no contention.
+each clock edge when it meets no contention and its partition is idle. The partition
+column counts edges from the one that samples in_valid.
 
-======  =========================================================
-Edge    Register
-======  =========================================================
-1       Ingress register at the pins
-2       Decoded element and its request bit in the input buffer
-3       Crossbar output register
-4       Transport stage beside the partition
-5       Partition input register
-6       Data and meta written to the queue SRAMs
-======  =========================================================
+======  ===========  =========================================================
+Edge    Partition    Register
+======  ===========  =========================================================
+1                    Ingress register at the pins
+2                    Decoded element and its request bit in the input buffer
+3                    Crossbar output register
+4                    Transport stage beside the partition
+5       0            Partition input register
+6       1            Data and meta written to the queue SRAMs
+7       2            Entry read from the SRAMs by the refill, free_valid rises
+8       3            Window entry loaded
+9       4            Selection and gather captured by the merge
+10      5            Merged line written into a line buffer
+11      6            Egress register, eg_valid rises
+======  ===========  =========================================================
 
-The specification's limit is seven edges, the same for all channels. The design uses
-six. All eight transport paths have one register stage, so the latency does not
-depend on the channel.
+The specification's limit for the bank queue write is seven edges, the same for all
+channels. The design uses six. All eight transport paths have one register stage, so
+the latency does not depend on the channel.
 
 3.2 Ordering
 ------------
 
-Elements from one port to one address keep their port order. Within an input buffer
-only the oldest waiting element of a given channel and bank may request the crossbar
-(section 4.2), and from there the bank queue, the window's age order and the line
-buffers' allocation order keep the order. Elements from different ports to one
-address are ordered by the crossbar grant, and that order is free (Tickhill-SSU Ports
-and Registers, section 2.4).
+Elements from one port to one address keep their port order. In an input buffer, the
+entries of one channel and bank share a bank credit and request the crossbar
+together, and the buffer sends the oldest requesting entry of the matched channel
+(section 4.2). An element therefore never leaves before an older one of its channel
+and bank. From there the bank queue, the window's age order and the line buffers'
+allocation order keep the order. Within a bank the window's age order equals the
+arrival order at the partition, because a bank queue enters the window in queue
+order. Elements from different ports to one address are ordered by the crossbar
+grant, and that order is free (Tickhill-SSU Ports and Registers, section 2.4).
 
 4 Crossbar and credits
 ======================
@@ -216,37 +264,57 @@ Entries    Host turnaround  Loop without    Loop allowed at   Margin for crossba
 
 Eight entries miss the target with a slow host before any contention, so the buffers
 hold 12. The cycle-level model must show at least 3,900 elements per 1,000 cycles on
-the workload of section 10.2 at 12 entries and a host turnaround of 4 cycles before
-the crossbar RTL is written.
+the workload of section 10.2, at 12 entries, a host turnaround of 4 cycles and the
+offer rule of section 4.2.
 
 After rst_n no credit is issued until software sets the enable bit. The SSU then
 issues the 12 initial credits once for each rst_n, because the enable bit is set-only
 and cleared only by rst_n, and the hash masks can be written only while it is 0
 (Tickhill-SSU Ports and Registers, sections 2.2 and 4.4). No element is therefore
-decoded under masks that are being changed.
+decoded under masks that are being changed. The host samples the first initial credit
+high 3 edges after the clk edge that writes CTRL, and the other 11 in the following
+cycles.
+
+An element is discarded as an overflow when its input buffer has no free entry, or
+when it is captured less than two edges after the edge that raises the first
+ingp_credit pulse since rst_n. A host that waits for a credit cannot send such an
+element. The overflow check comes before the address check, so a discarded element
+with an illegal address is counted in OVERFLOW only and earns no credit.
 
 4.2 Request rule
 ----------------
 
-An entry of an input buffer is eligible when it is the oldest waiting element of its
-channel and bank in that buffer and its channel and bank hold a bank credit. Any
-eligible entry may leave, so a channel that is short of credits does not stop the
-other channels. The oldest-per-channel-and-bank condition keeps two writes of one
-port to one address in order when both wait for the same credit.
+An entry of an input buffer requests its channel when its channel and bank are
+offered. A bank is offered for the next cycle when its counter holds at least 2
+credits, or when a free pulse for it arrives in the current cycle. A grant in the
+current cycle then always leaves a credit for a grant in the next, and the request
+vectors do not depend on the current cycle's grants. Any requesting entry may leave,
+so a channel that is short of credits does not stop the other channels.
 
-Eligibility is computed one cycle ahead from the bank credits less the grants of the
-current cycle and from the buffer after those grants, and is registered as a request
-vector of 8 bits for each port. The allocation cycle then holds only the allocator
-and the 4:1 multiplexer. When a port is matched to a channel it sends its oldest
-eligible element of that channel.
+An exact rule, which offers a bank while its credits less the grants of the current
+cycle are above zero, missed timing by about 280 ps. The offer rule costs some
+throughput, because a bank whose counter stands at 1 is not offered until a free pulse
+for it arrives, so its last credit is used only in a cycle that returns one. The
+measured cost is recorded in Tickhill-SSU Design Review, section 2.
+
+The request vector of each port holds one bit per channel and is registered, so the
+allocation cycle holds only the allocator and the 4:1 multiplexer. For each channel
+the buffer also registers the entry that it will send, which is the oldest requesting
+entry of that channel, and sends it when the port is matched to that channel. Because
+the entries of one channel and bank share a credit, an entry is never sent while an
+older entry of its channel and bank waits, and two writes of one port to one address
+leave in order.
 
 4.3 Allocator
 -------------
 
 The allocator makes two grant and accept iterations in one cycle, with round-robin
-pointers at the outputs and inputs. A second iteration is needed to reach the
-throughput target, because with one iteration two channels that grant the same port
-waste one grant. It fits the cycle only because the request vectors are registered.
+pointers at the outputs and inputs. The grants of the first iteration are computed a
+cycle ahead from the next request vectors and pointers and are registered. The
+allocation cycle then holds the first accept, the second grant and accept among the
+unmatched ports and channels, and the multiplexer. The pointers move only on
+first-iteration accepts. A second iteration is needed to reach the throughput target,
+because with one iteration two channels that grant the same port waste one grant.
 
 4.4 Bank credits and transport
 ------------------------------
@@ -257,8 +325,28 @@ each element sent and returns one for each free pulse (free_valid, free_bank) of
 channel. A bank queue therefore cannot overflow, and the partition never refuses an
 element.
 
+Each crossbar output register is clock gated by whether its channel is requested,
+which is known at the start of the cycle. This enable is a superset of the match, and
+it keeps the gate out of the allocation path.
+
+The element leaves the crossbar on a bus of 100 bits and a valid. The following table
+gives the fields of the bus.
+
+=========  ============
+Bits       Field
+=========  ============
+[99:96]    bank
+[95:80]    row
+[79:74]    column
+[73:72]    slot
+[71:64]    byte enable
+[63:0]     data
+=========  ============
+
 Each ssu_transport holds one register stage toward its partition, placed beside it,
-and one stage back for the free pulse.
+for the element, the partition reset and the starvation limit. One stage back carries
+the free pulse, decoded there to one bit per bank, so the crossbar's credit update
+needs no decoder.
 
 5 Partition
 ===========
@@ -285,40 +373,48 @@ Bits       Field         Source
 =========  ============  =========================================
 
 ssu_chan_ingest writes the data and the meta entry at the tail of the element's bank
-queue in the cycle after the input register (edge 6).
+queue in the cycle after the input register (edge 6). The SRAM enables are held low
+while the partition is in reset.
 
 5.2 Refill
 ----------
 
-ssu_refill picks a non-empty bank queue in round-robin order whenever a window slot is
-free, reads the entry at its head, and loads it into the free slot. It moves one entry
-per cycle and sends one free pulse for each entry moved.
+ssu_refill serves the non-empty bank queues in round-robin order, starting after the
+bank that it served last. While a window entry is free it reads the head of the
+chosen queue from the SRAMs and loads it into the lowest free entry, one entry per
+cycle. From then on the entry's data is held in window registers.
+
+The refill sends exactly one free pulse for each entry that it moves, one cycle after
+the pop, in the cycle in which the window entry is loaded. There is at most one pulse
+per cycle.
 
 Two neighbouring entries share a meta word, so the refill can read a word in the
 cycle in which ssu_chan_ingest writes the other half. The macro defines no result for
-that case. The refill therefore waits one cycle whenever its meta word equals the word
-written in that cycle. The model of the macro returns X and fires an assertion on such
-a collision. The data SRAMs cannot collide, because neighbouring entries sit in
-different data SRAMs and the refill does not read an entry that is being written.
+that case. The refill therefore skips a bank for one cycle when the meta word of its
+head is the word written in that cycle, and serves another non-empty bank if there is
+one. The model of the macro returns X and fires an assertion on such a collision. The
+data SRAMs cannot collide, because neighbouring entries sit in different data SRAMs
+and the refill does not read an entry that is being written.
 
-A slot freed by a gather in cycle n is read by the merge in cycle n+1. The refill may
-load it at the end of cycle n+1 at the earliest.
+The refill finds free window entries from the registered valid bits. An entry
+gathered in cycle n is read by the merge in cycle n+1 and can be loaded again at the
+end of cycle n+2 at the earliest.
 
 5.3 Window
 ----------
 
-The window holds WINDOW_DEPTH entries, each with its bank, row, column, slot, byte
-mask and data. An age matrix orders them by load time. Each entry has a hit bit, which
-is set while its row equals the open row of its bank. The same-row matrix marks pairs
-of entries with the same bank and row, and the same-line matrix marks pairs with the
-same bank, row and column. A bank-match vector for each bank marks that bank's
-entries and is kept outside the select loop. ssu_open_rows holds the open row of each
-bank, set by each selection and cleared by a precharge notice, and all rows are
-closed after reset.
+The window holds WINDOW_DEPTH entries. Each entry keeps its bank, row, column, slot,
+byte mask and 64-bit data in registers. An age matrix orders the entries by load time,
+and the same-bank, same-row and same-line matrices mark the pairs of entries with the
+same bank, the same bank and row, and the same bank, row and column. Each matrix keeps
+one register per pair of entries (the upper triangle), which is 276 pairs at a
+WINDOW_DEPTH of 24. Each entry also has a hit bit, which is set while its row equals
+the open row of its bank. ssu_open_rows holds the open row of each bank, set by each
+selection and cleared by a precharge notice, and all rows are closed after reset.
 
 The row and line comparisons are made once, when an entry is loaded. The entry is
 compared with the open row of its bank and with each other entry, which sets its hit
-bit and its row and column of the two matrices, and it becomes the youngest entry. The
+bit and its row and column of the matrices, and it becomes the youngest entry. The
 comparison uses the state after the current cycle's update:
 
 * the next-state open row of the bank, which is the row opened by the current
@@ -328,45 +424,57 @@ comparison uses the state after the current cycle's update:
 Against the current open row, an entry loaded in the cycle that opens another row of
 its bank would keep a stale hit bit. Against a gathered entry, it would keep a stale
 same-line bit, and that bit could later pull the bytes of a refilled slot into another
-line's write. For the same reason the gather is also ANDed with valid.
+line's write. For the same reason the gather is also ANDed with valid. Because a
+freed entry is loaded again two cycles after its gather at the earliest (section 5.2),
+each of these two measures would prevent the stale gather alone. Both are kept.
 
 5.4 Select loop
 ---------------
 
-The select loop takes one cycle. It runs when a line buffer is free for the next
-cycle's merge, and its steps are:
+The select loop takes one cycle. It runs while fewer than four line buffers are
+reserved, and its steps are:
 
 1. Qualify the valid entries whose hit bit is set.
-2. Select the oldest qualified entry, or the oldest valid entry if none is
-   qualified.
+2. Select the oldest qualified entry. If none is qualified, or the starvation counter
+   forces it (section 6.2), select the oldest valid entry.
 3. Gather the selected entry's row of the same-line matrix, ANDed with valid.
-4. Update the window. The gathered entries are cleared, the hit bits of the selected
-   entry's row of the same-row matrix are set, and the hit bits of the other entries
-   of that bank are cleared. The selected row becomes the open row of its bank.
+4. Update the window. The gathered entries are cleared. The hit bits of the entries
+   of the selected bank are set from the selected entry's row of the same-row matrix,
+   so only the entries of the selected row keep a hit. The selected row becomes the
+   open row of its bank.
 
-Because the comparisons are outside the loop, its depth is about 22 logic levels by
-estimate, which fits 1.176 ns at the SS corner.
+Each selection reserves a line buffer. Because the comparisons are outside the loop,
+its depth is about 22 logic levels by estimate, which is planned to fit 1.176 ns at
+the SS corner.
 
 5.5 Merge and line buffers
 --------------------------
 
-ssu_merge runs in the cycle after the selection, from the captured gather vector. It
-places byte b of an element with slot s at byte 8s+b of the line, and where several
-gathered elements enable one byte, the youngest of them wins. The line's mask is the
-union of their byte enables. A line whose mask is zero, because all its elements have
-a zero byte enable, frees its line buffer without a write, since a transfer cannot
-carry a zero mask.
+ssu_merge runs in the cycle after the selection. It works only from registers, which
+are the captured selection and gather vectors and the window entries. It places byte
+b of an element with slot s at byte 8s+b of the line, and where several gathered
+elements enable one byte, the youngest of them wins. The line's mask is the union of
+their byte enables, and its command comes from the selected entry.
 
-The four line buffers are issued in allocation order, so two writes of one line leave
-in the order in which they were formed.
+If every gathered element has byte enable zero, the line is dropped without a write,
+because a transfer cannot carry a zero mask. The credits of its elements are returned
+as usual, since a bank credit returns when its entry enters the window.
+
+The four line buffers form a FIFO. A buffer is reserved at selection, written by the
+merge in the next cycle, and freed when its line moves to the egress or is dropped.
+The select loop pauses while all four are reserved. Two writes of one line therefore
+leave in the order in which they were formed.
 
 5.6 Egress
 ----------
 
-ssu_egress holds the egress register and a skid buffer, so eg_ready is registered
-inside the partition and eg_valid does not wait for it. The transfer rules are given
-in Tickhill-SSU Ports and Registers, section 3.1, and the command layout in section
-3.2.
+ssu_egress holds the egress register, which drives eg_valid, eg_data, eg_mask and
+eg_cmd, and a skid register behind it. eg_ready is not registered. It drives only the
+load enables of these two registers, and the line buffers issue a line only while the
+skid register is empty, which is a registered condition. eg_valid therefore does not
+wait for eg_ready, and eg_ready reaches no further into the partition. The transfer
+rules are given in Tickhill-SSU Ports and Registers, section 3.1, and the command
+layout in section 3.2.
 
 6 Special cases
 ===============
@@ -374,15 +482,15 @@ in Tickhill-SSU Ports and Registers, section 3.1, and the command layout in sect
 6.1 Precharge notice and its race
 ---------------------------------
 
-A precharge notice on eg_pre closes the open row of its bank and clears the hit bits
-of that bank's entries through the bank-match vector. It is registered at the
-partition pins and reaches the window one cycle later. If a notice and a selection in
-the same bank meet in one cycle at the window, the notice is applied first and the
-selected row stays open, because the selected write will open that row again at the
-controller.
+A precharge notice on eg_pre is registered at the partition pins. In the next cycle it
+closes the open row of its bank and clears the hit bits of that bank's entries, which
+are found from registered values outside the select loop. If a selection in the same
+bank is made in that cycle, the selection wins and its row stays open, because the
+selected write will open that row again at the controller. Notices are ignored while
+the partition is in reset.
 
 A notice can also refer to a precharge that the controller made before it received
-writes that are still in the line buffers or the egress register. The window then
+writes that are still in the line buffers or the egress registers. The window then
 treats as closed a row that those writes will open again. Both races cost scheduling
 quality only. A notice changes which write is formed next and never which bytes are
 written.
@@ -391,27 +499,31 @@ written.
 --------------------
 
 A row that keeps receiving hits can hold back an entry of another row of its bank. The
-window therefore counts the selections that pass the oldest entry. When the count
-reaches STARVE_LIMIT, the next selection is the oldest entry whether it hits or not.
-The count restarts whenever the oldest entry leaves the window. STARVE_LIMIT at 0
-disables forcing. At the reset value of 0x20, the oldest entry is selected or
-gathered by the 33rd selection at the latest.
+window therefore counts the selections that do not gather the oldest entry. The count
+saturates at 255 and restarts when a selection gathers the oldest entry. When it
+reaches STARVE_LIMIT, and the limit is not 0, the next selection is the oldest entry
+whether it hits or not. STARVE_LIMIT at 0 disables forcing. At the reset value of
+0x20, the oldest entry is gathered by the 33rd selection at the latest. The limit
+reaches the window through two registers, one in the transport stage and one in the
+partition.
 
 6.3 Held egress
 ---------------
 
 A held egress fills its partition and then stops all four ports. When egc_ready of one
-channel stays low, its partition stops selecting once its line buffers are full, and
-its window and bank queues fill. About one element in eight is for the held channel,
-which is about half an element per cycle at the workload's rate, so its 256 queue
-entries and 16 window entries fill in roughly 550 cycles (an estimate at a
-WINDOW_DEPTH of 16). The input buffers then fill with elements for that channel, and
-all four ports stop because no credit returns. The number of elements held for the
-channel is bounded in Tickhill-SSU Ports and Registers, section 2.5. Nothing is lost,
-and the ports resume in order once the egress is released.
+channel stays low, the partition fills its egress and skid registers and its four line
+buffers and stops selecting, and then its window and bank queues fill. It then holds
+256 + WINDOW_DEPTH elements, which is 280 at a depth of 24, and up to six merged
+lines. The 256 are covered by the bank credits and include the elements on their way
+to the bank queues. About one element in eight is for the held channel, which is about
+half an element per cycle at the workload's rate, so the partition fills in roughly
+570 cycles. The input buffers then fill with elements for that channel, and all four
+ports stop because no credit returns. The number of elements held for the channel is
+bounded in Tickhill-SSU Ports and Registers, section 2.5. Nothing is lost, and the
+ports resume in order once the egress is released.
 
 A channel that is only short of bank credits for a while does not stop the others,
-because any eligible entry may leave its input buffer.
+because any requesting entry may leave its input buffer.
 
 7 Floorplan
 ===========
@@ -570,17 +682,17 @@ Register        reg_*                4 ns on reg_clk      func and shift
 Other ports     all others           30% of the period    shift
 ==============  ===================  ===================  ===============
 
-The partition ports other than clk and the test pins are registered inside the
-partition, so each budget gives the top the share that its path needs. The func-mode
-budgets of the partition are given in the following table. The test pins have 30%
-of the period in both modes, and so do all other ports in shift mode.
+The partition ports other than clk, the test pins and eg_ready are registered inside
+the partition, so each budget gives the top the share that its path needs. eg_ready
+reaches only the load enables of the egress and skid registers (section 5.6). The
+func-mode budgets of the partition are given in the following table. The test pins
+have 30% of the period in both modes, and so do all other ports in shift mode.
 
 ====================================  ==========================  ========
 Ports                                 Far end                     Budget
 ====================================  ==========================  ========
-in_*                                  Transport stage             300 ps
+in_*, rst_n, cfg_starve_limit         Transport stage             300 ps
 free_valid, free_bank                 Transport stage             300 ps
-rst_n, cfg_starve_limit               Register area of the top    700 ps
 eg_ready, eg_pre                      South band                  600 ps
 eg_valid, eg_data, eg_mask, eg_cmd    South band                  600 ps
 ====================================  ==========================  ========
@@ -610,8 +722,8 @@ is self-checking against it. ``make model`` runs the following models:
   merge and line buffers), at the smallest size where requests collide
 * a Murphi model of the select pipeline, cycle by cycle, which proves that a merge
   reads only bytes of its line
-* the cycle-level model of the credit loop and the allocator, which must show at
-  least 3,900 elements per 1,000 cycles (section 4.1)
+* the cycle-level model of the credit loop and the allocator, with the offer rule of
+  section 4.2, which must show at least 3,900 elements per 1,000 cycles (section 4.1)
 
 10.2 Testbench runs
 -------------------
@@ -631,18 +743,20 @@ Run                    Stimulus and check
                        per 1,000 cycles over all four ports, which must be at least
                        3,800.
 +test=collisions       Repeated lines and addresses across ports, a slot freed by a
-                       gather and refilled with another line in the next cycle
-                       (section 5.3), and a notice in the cycle of a selection in its
+                       gather and refilled with another line as early as the refill
+                       allows (section 5.2), a line whose elements all have byte
+                       enable zero, and a notice in the cycle of a selection in its
                        bank.
 +test=streams          One port writing addr += 8 into one bank, and two elements of one
                        bank reaching an empty queue with an even head. The SRAM
                        collision assertion must not fire.
 +test=backpressure     Random egress ready, with repeated addresses from one port while
                        their bank credit is exhausted.
-+test=held_egress      One egc_ready held low for 2,000 cycles. All ports stall and then
++test=stall      One egc_ready held low for 2,000 cycles. All ports stall and then
                        resume without loss or reorder.
-+test=bad_addr         Addresses with bits [63:34] or [2:0] set mixed into full traffic.
-                       All credits return.
++test=badaddr         Addresses with bits [63:34] or [2:0] set mixed into full traffic.
+                       All credits return. Elements sent without a credit, some with
+                       such addresses, are counted in OVERFLOW only.
 +test=registers        Register map and reset values, CTRL set-only, hash mask writes
                        ignored while enabled, initial credits once per rst_n, access
                        time within 12 cycles of reg_clk.
@@ -657,14 +771,33 @@ The testbench must also run under Verilator, which sign-off uses.
 10.3 Assertions
 ---------------
 
-The following assertions are part of the design and the testbench:
+The design and the testbench carry the assertions given in the following table.
 
-* window selection: the selected entry is the oldest entry whose row equals its bank's
-  open row, computed without the hit bits, unless none hits or the starvation limit
-  forces the oldest entry
-* SRAM collision: no read of a word in the cycle in which it is written
-* egress: eg_valid holds with its data until the transfer, and eg_mask is not zero
-* partition boundary: no element is sent to a bank without a credit
+==================  ====================  ================================================
+Assertion           Placed in             Condition
+==================  ====================  ================================================
+Window selection    ssu_window            The selected entry is the oldest entry whose
+                                          row is open in its bank, computed from the rows
+                                          and open rows without the hit bits, unless no
+                                          row is open or the starvation limit forces the
+                                          oldest entry.
+Hit bits            ssu_window            The hit bit of each valid entry equals the
+                                          comparison of its row with the open row of its
+                                          bank.
+Same-line bits      ssu_window            The same-line bits of a valid entry reach only
+                                          valid entries.
+Refill margin       ssu_refill            No window entry is loaded while the merge reads
+                                          it.
+SRAM collision      Macro model           No word is read in the cycle in which it is
+                                          written.
+Bank queues         ssu_chan_ingest       No element arrives for a full bank queue, and no
+                                          empty queue is popped.
+Line buffers        ssu_line_buffers      No selection is made without a free line
+                                          buffer, and no merge writes a filled one.
+Egress              ssu_egress            eg_mask is not zero while eg_valid is 1, and no
+                                          line is issued while the skid register is full.
+Egress hold         Testbench             eg_valid holds with its data until the transfer.
+==================  ====================  ================================================
 
 10.4 Sign-off
 -------------
