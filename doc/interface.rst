@@ -56,8 +56,9 @@ crossbar and partition queue, window and line buffer, and every register of the
 register file, including the enable bit, the hash masks and the counters. Elements
 held in the SSU are lost. The host must clear its own credit counters with the same
 rst_n, because the SSU issues its initial credits again only after software sets the
-enable bit (section 2.2). Egress valid is low from the first cycle of the domain's
-reset until the first merged write after it. A register access that is pending
+enable bit (section 2.2). Egress valid is low at every clk edge from the sixth edge
+that samples rst_n low, counting that edge as the first, until the first merged write
+after the reset. A register access that is pending
 when rst_n is asserted is completed at the register port without taking effect
 (section 4.3).
 
