@@ -104,7 +104,12 @@ module ssu_channel #(
   end
 
   // In test mode the reset pin acts directly, so scan capture controls it
-  assign reset = test_mode ? !rst_n : reset_stage;
+  ssu_test_mux u_reset_bypass (
+    .test_mode  (test_mode),
+    .test_value (!rst_n),
+    .func_value (reset_stage),
+    .selected   (reset)
+  );
 
   // The chains are stitched by the flow, so scan_out is tied low here
   assign clock_test_enable = scan_en;

@@ -30,7 +30,18 @@ module ssu_reset (
   );
 
   // Test bypass
-  assign clk_rst_n     = test_mode ? rst_n : clk_rst_sync_n;
-  assign reg_clk_rst_n = test_mode ? reg_rst_n : reg_clk_rst_sync_n;
+  ssu_test_mux u_clk_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (clk_rst_sync_n),
+    .selected   (clk_rst_n)
+  );
+
+  ssu_test_mux u_reg_clk_bypass (
+    .test_mode  (test_mode),
+    .test_value (reg_rst_n),
+    .func_value (reg_clk_rst_sync_n),
+    .selected   (reg_clk_rst_n)
+  );
 
 endmodule

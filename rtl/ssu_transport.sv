@@ -41,7 +41,12 @@ module ssu_transport (
 
   // In test mode the reset reaches the partition as directly as the rest of
   // the domain, without the pipeline register
-  assign partition_rst_n = test_mode ? rst_n : reset_stage_n;
+  ssu_test_mux u_reset_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (reset_stage_n),
+    .selected   (partition_rst_n)
+  );
 
   // Element stage
   always_ff @(posedge clk) begin
