@@ -1,0 +1,109 @@
+# ============================================================================
+# tools.mk : synthesis and equivalence targets
+# ============================================================================
+
+GATESYN       ?= gatesyn
+EQCHECK       ?= eqcheck
+SYNTH_THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Vt flavours given to synthesis. SLVT stays out unless timing needs it.
+SYNTH_VT ?= RVT LVT
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REGFILE_LIB   := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# Every flavour, because the layout flow may swap cells into any of them
+ASAP7_SS_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# RTL file list of a level, from its design description
+design_files = $(filter-out rtl/macro/%,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+CHANNEL_SYNTH_DIR ?= build/ssu_channel/synth
+TOP_SYNTH_DIR     ?= build/ssu_top/synth
+
+CHANNEL_FILES ?= $(call design_files,ssu_channel)
+TOP_FILES     ?= $(call design_files,ssu_top)
+
+# Partition parameters, such as WINDOW_DEPTH=16. Empty keeps the RTL default.
+CHANNEL_PARAMS ?=
+
+# The partition's slow view, once the layout flow has written it
+CHANNEL_SLOW_LIB ?= build/ssu_channel/views/ssu_channel_slow.lib
+
+.PHONY: synth-channel synth-top eqcheck-channel
+
+synth-channel:
+	mkdir -p $(CHANNEL_SYNTH_DIR)
+	SYNTH_FILES="$(CHANNEL_FILES)" \
+	SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_PARAMS="$(CHANNEL_PARAMS)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOX= \
+	SYNTH_MACRO_LIBS="$(REGFILE_LIB)" \
+	$(GATESYN) tools/synth.tcl ssu_channel $(CHANNEL_SYNTH_DIR) \
+	  > $(CHANNEL_SYNTH_DIR)/ssu_channel.log 2>&1 \
+	  || { tail -30 $(CHANNEL_SYNTH_DIR)/ssu_channel.log; exit 1; }
+	grep -h 'FLOW-04[012]' $(CHANNEL_SYNTH_DIR)/ssu_channel.log || true
+	cat $(CHANNEL_SYNTH_DIR)/ssu_channel_cells.txt
+
+synth-top:
+	mkdir -p $(TOP_SYNTH_DIR)
+	SYNTH_FILES="$(TOP_FILES)" \
+	SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_PARAMS= \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOX=ssu_channel \
+	SYNTH_MACRO_LIBS="$(wildcard $(CHANNEL_SLOW_LIB))" \
+	$(GATESYN) tools/synth.tcl ssu_top $(TOP_SYNTH_DIR) \
+	  > $(TOP_SYNTH_DIR)/ssu_top.log 2>&1 \
+	  || { tail -30 $(TOP_SYNTH_DIR)/ssu_top.log; exit 1; }
+	grep -h 'FLOW-04[012]' $(TOP_SYNTH_DIR)/ssu_top.log || true
+	cat $(TOP_SYNTH_DIR)/ssu_top_cells.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last placement netlist, else the synthesized one
+CHANNEL_PLACED_NETLIST ?= build/ssu_channel/place/ssu_channel.v
+CHANNEL_EQ_NETLIST = $(firstword $(wildcard $(CHANNEL_PLACED_NETLIST)) $(CHANNEL_SYNTH_DIR)/ssu_channel.v)
+
+# eqcheck refuses paths through links, so it runs in the real folder with
+# its inputs one folder below.
+CHANNEL_EQ_DIR = $(abspath $(realpath build))/ssu_channel/eqcheck
+
+eqcheck-channel:
+	test -d build && test -f $(CHANNEL_EQ_NETLIST) && test -d $(CHANNEL_SYNTH_DIR)/stages
+	rm -rf $(CHANNEL_EQ_DIR)
+	mkdir -p $(CHANNEL_EQ_DIR)/in
+	$(GATESYN) ref --top ssu_channel \
+	  $(foreach lib,$(ASAP7_SS_LIBS) $(REGFILE_LIB),--lib $(lib)) \
+	  $(foreach parameter,$(CHANNEL_PARAMS),-G $(parameter)) \
+	  --remove-port scan_out \
+	  --findings $(CHANNEL_EQ_DIR)/in/ref_findings.txt \
+	  -o $(CHANNEL_EQ_DIR)/in/ref.v \
+	  $(CHANNEL_FILES) > $(CHANNEL_EQ_DIR)/ref.log 2>&1 \
+	  || { tail -30 $(CHANNEL_EQ_DIR)/ref.log; exit 1; }
+	@python3 tools/drop_output_ports.py $(CHANNEL_EQ_NETLIST) $(CHANNEL_EQ_DIR)/in/net.v ssu_channel scan_out
+	cp -r $(CHANNEL_SYNTH_DIR)/stages $(CHANNEL_EQ_DIR)/in/stages
+	@sed -e 's|@LIBS@|$(foreach lib,$(ASAP7_SS_LIBS) $(REGFILE_LIB),'"'"'$(lib)'"'"',)|' \
+	    -e 's|,\]|]|' \
+	    -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	    tools/eqcheck_channel.yaml > $(CHANNEL_EQ_DIR)/job.yaml
+	@echo "eqcheck: $(CHANNEL_EQ_NETLIST) against the RTL"
+	cd $(CHANNEL_EQ_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; \
+	  tail -20 eqcheck.out; echo "eqcheck exit $$status"; test $$status -eq 0; }
