@@ -167,10 +167,21 @@ set_input_delay  {*}$reg_clk_outside -min 0 $register_inputs
 set_output_delay {*}$reg_clk_outside -max 4000 $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
-# Test pins and scan chains. Chain 19 holds the reg_clk registers, and the
-# enables reach both domains.
-set clk_test_budget     [expr {0.3 * $clk_period}]
-set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
+# Test pins and scan chains. Chain 19 holds the reg_clk registers. The chains
+# carry data only in shift mode, so in the other modes their ports get the
+# whole cycle, which keeps the chain ends of partitions 0 and 1, far from the
+# test pins, from binding the functional placement.
+if {$mode eq "shift"} {
+  set clk_test_budget     [expr {0.3 * $clk_period}]
+  set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
+  set chain_budget        $clk_test_budget
+  set reg_chain_budget    $reg_clk_test_budget
+} else {
+  set clk_test_budget     [expr {0.3 * $clk_period}]
+  set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
+  set chain_budget        0
+  set reg_chain_budget    0
+}
 
 set clk_scan_inputs  {}
 set clk_scan_outputs {}
@@ -182,17 +193,18 @@ set clk_scan_inputs   [get_ports $clk_scan_inputs]
 set clk_scan_outputs  [get_ports $clk_scan_outputs]
 set test_enables      [get_ports {test_mode scan_en}]
 
+# The enables are timed against clk only. Their paths into the reg_clk
+# registers are then clk to reg_clk crossings, bounded above. A reg_clk
+# budget on them as well would put its 3 ns into the one-period bound.
 set_input_delay  {*}$clk_outside -max $clk_test_budget $test_enables
 set_input_delay  {*}$clk_outside -min 0 $test_enables
-set_input_delay  {*}$reg_clk_outside -max $reg_clk_test_budget -add_delay $test_enables
-set_input_delay  {*}$reg_clk_outside -min 0 -add_delay $test_enables
 
-set_input_delay  {*}$clk_outside -max $clk_test_budget $clk_scan_inputs
+set_input_delay  {*}$clk_outside -max $chain_budget $clk_scan_inputs
 set_input_delay  {*}$clk_outside -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max $clk_test_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -max $chain_budget $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
 
-set_input_delay  {*}$reg_clk_outside -max $reg_clk_test_budget [get_ports {scan_in[19]}]
+set_input_delay  {*}$reg_clk_outside -max $reg_chain_budget [get_ports {scan_in[19]}]
 set_input_delay  {*}$reg_clk_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$reg_clk_outside -max $reg_clk_test_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$reg_clk_outside -max $reg_chain_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[19]}]

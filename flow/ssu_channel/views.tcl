@@ -1,0 +1,44 @@
+# ============================================================================
+# views.tcl : ssu_channel abstract and timing views for the top
+# ============================================================================
+
+set root [file normalize [file dirname [info script]]/../..]
+source $root/flow/common/kit.tcl
+source $root/flow/common/stage.tcl
+source $root/flow/ssu_channel/settings.tcl
+
+set out_dir $design_dir/views
+file mkdir $out_dir
+
+set view $::env(VIEW)
+set corners {slow SS typical TT fast FF}
+if {$view ne "abstract" && ![dict exists $corners $view]} {
+  error "views: unknown view '$view'"
+}
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Layers M1 to M6 are closed over the whole partition, which leaves M7 free
+# for the top's vertical drops.
+if {$view eq "abstract"} {
+  read_db $design_dir/place/$design.odb
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+
+# One corner per session, and constraints without port drivers, so that the
+# driving cell's delay is not counted into every arc of the view.
+kit_read_libs [dict get $corners $view] $macro_libs
+read_db $design_dir/place/$design.odb
+set ::env(SSU_SDC_MODE) views
+read_sdc_checked $sdc_file
+kit_set_wire_rc
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib

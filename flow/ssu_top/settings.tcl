@@ -1,0 +1,123 @@
+# ============================================================================
+# settings.tcl : ssu_top layout settings
+# ============================================================================
+
+set design        ssu_top
+set design_dir    $root/build/ssu_top
+set partition_dir $root/build/ssu_channel/views
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set netlist       $design_dir/synth/ssu_top.v
+set sdc_file      $root/constraints/ssu_top.sdc
+set macro_lefs    [list $kit_dir/lef/fakeregfile_128x64.lef $partition_dir/ssu_channel.lef]
+set macro_libs    [list $kit_lib_dir/fakeregfile_128x64.lib $partition_dir/ssu_channel_slow.lib]
+if {[info exists ::env(NETLIST)]} { set netlist  $::env(NETLIST) }
+if {[info exists ::env(SDC)]}     { set sdc_file $::env(SDC) }
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die width is eight partition pitches, each a partition and one
+# channel, with half a channel at either end. Its height stacks the south
+# band, the partitions, the channel above them and the northeast notch,
+# which is kept for the test and repair controller and holds no shape on
+# any layer.
+set partitions        u_chan*
+set partition_channel 10.080
+set band_height       4.050
+set channel_height    24.570
+set notch_width       240.000
+set notch_height      116.100
+set partition_halo    0.540
+
+# Utilization of the top counts its own cells over the core less the
+# partitions, their halos and the notch.
+set util_target       8.0
+set util_tolerance    4.0
+set util_placed_max   16.0
+set macro_halo        $partition_halo
+set macro_orients     [list $partitions R0]
+set macro_pin_face    0
+
+set tap_distance      30
+
+# Regions, each a pattern of instance names and the share of its box that
+# cells may fill
+set transport_cells   u_transport*
+set crossbar_cells    u_xbar.*
+set crossbar_height   32.400
+set region_density    0.30
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pins_north   {ing* clk rst_n test_mode scan_en scan_in* scan_out*}
+set pins_south   {eg*}
+set pins_west    {reg_*}
+set pins_east    {}
+set test_pins    {test_mode scan_en scan_in* scan_out*}
+set test_span    60.000
+set pin_layers_v {M3 M5}
+set pin_layers_h {M4 M6}
+set pin_length   0.432
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_rail_width   0.018
+set pdn_m5_width     0.120
+set pdn_m5_spacing   0.072
+set pdn_m5_pitch     5.400
+set pdn_m5_offset    0.300
+set pdn_m6_width     0.288
+set pdn_m6_spacing   0.096
+set pdn_m6_pitch     5.400
+set pdn_m6_offset    0.513
+set pdn_m7_width     0.544
+set pdn_m7_spacing   0.544
+set pdn_m7_pitch     10.800
+set pdn_m7_offset    2.000
+set pdn_m8_width     1.600
+set pdn_m8_spacing   1.600
+set pdn_m8_pitch     25.000
+set pdn_m8_offset    5.000
+set pdn_m9_width     1.600
+set pdn_m9_spacing   1.600
+set pdn_m9_pitch     25.000
+set pdn_m9_offset    5.000
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 15 belong to the partitions. The top stitches its own.
+set scan_chain_domains {16 clk 17 clk 18 clk 19 reg_clk}
+set scan_enable        scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set sync_first_stage   {*sync.stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+
+# SLVT stays open to repair here, because the crossbar loop needs it. The
+# share is checked against the specification's 35% after repair.
+set vt_dont_use      {}
+set slvt_max_pct     35.0
+set signoff_corner   SS
