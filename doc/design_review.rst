@@ -56,7 +56,7 @@ case, its severity, the fix and the test or run that covers it.
 |     | wrong channels and banks until software      |          |                                            |                          |
 |     | reprograms the masks.                        |          |                                            |                          |
 +-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| R6  | One egress held low fills its partition and  | medium   | The statement is corrected and the bound   | +test=stall        |
+| R6  | One egress held low fills its partition and  | medium   | The statement is corrected and the bound   | +test=stall              |
 |     | then every input buffer, and all four ports  |          | is given (section 2.5).                    |                          |
 |     | stop. The plan stated that the other         |          |                                            |                          |
 |     | channels continue.                           |          |                                            |                          |
@@ -65,7 +65,7 @@ case, its severity, the fix and the test or run that covers it.
 |     | partition at least 100.8 um high, and it     |          | on the west edge in MY. The size is set    | placement                |
 |     | starts at 39% to 45% utilization.            |          | from the first synthesis at 53%.           |                          |
 +-----+----------------------------------------------+----------+--------------------------------------------+--------------------------+
-| R8  | An entry leaves the input buffer in the      | low      | Owed credits wait in a counter that sends  | +test=badaddr           |
+| R8  | An entry leaves the input buffer in the      | low      | Owed credits wait in a counter that sends  | +test=badaddr            |
 |     | cycle in which a bad address is dropped, and |          | at most one pulse a cycle.                 |                          |
 |     | one of the two credits is lost. Repeated,    |          |                                            |                          |
 |     | this stops the port.                         |          |                                            |                          |

@@ -175,8 +175,9 @@ with channel and bank uniformly random, rows within 64 per bank and every egress
 always ready, the SSU accepts at least 3,800 elements per 1,000 cycles.
 
 An element that meets no contention is written into its bank queue at edge 6, where
-the edge that captures it at the pins is edge 1. The latency is the same for every
-channel.
+the edge that captures it at the pins is edge 1, when every bank of its channel holds
+at least two bank credits at its decode. Otherwise it is written at edge 7. The
+latency never exceeds 7 edges and is the same for every channel.
 
 A partition whose egress is held can fill. Its 16 bank queues then hold 16 elements
 each, and the crossbar keeps elements for it in the input buffers. Once every input
@@ -337,7 +338,7 @@ Bits        Field             Description
 [1]         credits_issued    All four ports have sent their initial credits
 [3:2]       reserved          Zero
 [7:4]       buffer_busy       Bit p is 1 while input buffer p holds an element
-[15:8]      egress_valid      Bit c is egc_valid of channel c
+[15:8]      egress_valid      Bit c is egc_valid of channel c two cycles earlier
 [31:16]     reserved          Zero
 ==========  ================  ===========================================================
 

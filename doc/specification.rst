@@ -183,8 +183,8 @@ that samples reg_req to the transfer, against the specification's limit of 12.
 The counter events are registered before they are counted, so a counter changes one
 cycle after its event is registered. ACCEPTED, DROPPED and OVERFLOW change at the
 second clk edge after the edge that captures the element at the pins. WRITES counts
-the cycles in which egc_valid and egc_ready are both 1, and changes at the first edge
-after the transfer. STATUS bit credits_issued is set once all four ports have sent
+the cycles in which egc_valid and egc_ready are both 1, and changes at the second edge
+after the transfer, because the transfer is registered beside the partition first. STATUS bit credits_issued is set once all four ports have sent
 their last initial credit.
 
 3 Element path
@@ -217,7 +217,8 @@ Edge    Partition    Register
 ======  ===========  =========================================================
 
 The specification's limit for the bank queue write is seven edges, the same for all
-channels. The design uses six. All eight transport paths have one register stage, so
+channels. The design uses six when every bank of the element's channel is offered in
+its decode cycle (section 4.2), and seven otherwise. All eight transport paths have one register stage, so
 the latency does not depend on the channel.
 
 3.2 Ordering
@@ -290,6 +291,15 @@ credits, or when a free pulse for it arrives in the current cycle. A grant in th
 current cycle then always leaves a credit for a grant in the next, and the request
 vectors do not depend on the current cycle's grants. Any requesting entry may leave,
 so a channel that is short of credits does not stop the other channels.
+
+A newly decoded element requests in the cycle after its capture only when every bank
+of its channel is offered, which needs a lookup by channel alone behind the hash. An
+element of a channel with a bank short of credits requests one cycle later, from its
+buffer entry. Each input buffer keeps its own registered copy of the 128 offer bits,
+so no single register drives every lookup. The free pulse is registered in the
+transport stage and again at the crossbar before it reaches the bank counter, so a
+consumed credit can serve a new grant 8 cycles later when the partition is idle,
+within the 16 credits of a bank.
 
 An exact rule, which offers a bank while its credits less the grants of the current
 cycle are above zero, missed timing by about 280 ps. The offer rule costs some
@@ -752,9 +762,9 @@ Run                    Stimulus and check
                        collision assertion must not fire.
 +test=backpressure     Random egress ready, with repeated addresses from one port while
                        their bank credit is exhausted.
-+test=stall      One egc_ready held low for 2,000 cycles. All ports stall and then
++test=stall            One egc_ready held low for 2,000 cycles. All ports stall and then
                        resume without loss or reorder.
-+test=badaddr         Addresses with bits [63:34] or [2:0] set mixed into full traffic.
++test=badaddr          Addresses with bits [63:34] or [2:0] set mixed into full traffic.
                        All credits return. Elements sent without a credit, some with
                        such addresses, are counted in OVERFLOW only.
 +test=registers        Register map and reset values, CTRL set-only, hash mask writes

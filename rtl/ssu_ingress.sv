@@ -23,7 +23,7 @@ module ssu_ingress #(
   // Crossbar
   output logic [7:0]          request_next,
   output logic [7:0][3:0]     select_bank,
-  input  logic [127:0]        credit_ok,
+  input  logic [127:0]        bank_offer_next,
   input  logic [7:0]          match,
   output logic [99:0]         send_payload,
 
@@ -100,6 +100,31 @@ module ssu_ingress #(
   assign new_payload = {new_bank, new_row, new_column, new_slot, capture_be, capture_data};
 
   // --------------------------------------------------------------------------
+  // Bank offer
+  // --------------------------------------------------------------------------
+
+  logic [7:0][15:0] bank_offer;
+  logic [7:0]       channel_offered;
+
+  // Each input buffer keeps its own copy of the crossbar's bank offer, so
+  // that one register drives only this buffer's lookups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_offer <= '1;
+    end else begin
+      bank_offer <= bank_offer_next;
+    end
+  end
+
+  // A channel whose banks are all offered lets a newly decoded element
+  // request without a lookup by bank
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      channel_offered[c] = &bank_offer[c];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Input buffer state
   // --------------------------------------------------------------------------
 
@@ -151,12 +176,23 @@ module ssu_ingress #(
   logic [DEPTH-1:0] stay;
   logic [DEPTH-1:0] entry_credit;
 
+  // Bank offer of each entry, by bank within each channel and then by channel
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      matched[e]      = |(match & entry_channel_onehot[e]);
-      depart[e]       = entry_selected[e] & matched[e];
-      stay[e]         = entry_valid[e] & !depart[e];
-      entry_credit[e] = credit_ok[{entry_channel[e], entry_bank[e]}];
+      logic [15:0] bank_onehot;
+      bank_onehot     = 16'b1 << entry_bank[e];
+      entry_credit[e] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        entry_credit[e] = entry_credit[e] | (entry_channel_onehot[e][c] & (|(bank_onehot & bank_offer[c])));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      matched[e] = |(match & entry_channel_onehot[e]);
+      depart[e]  = entry_selected[e] & matched[e];
+      stay[e]    = entry_valid[e] & !depart[e];
     end
 
     // Departing element
@@ -176,7 +212,7 @@ module ssu_ingress #(
   logic             overflow;
   logic             drop;
   logic             accept;
-  logic             new_request;
+  logic [7:0]       new_channel_onehot;
 
   // Lowest free entry
   assign free_entry  = ~entry_valid;
@@ -190,7 +226,11 @@ module ssu_ingress #(
   assign accept      = capture_valid & !overflow & new_legal;
   assign arrive      = {DEPTH{accept}} & arrive_slot;
 
-  assign new_request = credit_ok[{new_channel, new_bank}];
+  // A newcomer requests on arrival only when every bank of its channel is
+  // offered. A lookup by bank behind the hash does not fit the cycle, so an
+  // element for a channel with a bank short of credits requests one cycle
+  // later, from the buffer.
+  assign new_channel_onehot = 8'b1 << new_channel;
 
   // --------------------------------------------------------------------------
   // Requests and selection for the next cycle
@@ -200,25 +240,40 @@ module ssu_ingress #(
   // together, and the oldest requesting entry of a channel is the one
   // selected. A younger element of a channel and bank therefore never passes
   // an older one of the same port.
-  logic [DEPTH-1:0] will_request;
+  logic [DEPTH-1:0] requesting;
+  logic [DEPTH-1:0] other_requesting;
+  logic [DEPTH-1:0] selected_if_kept;
+  logic [DEPTH-1:0] selected_if_sent;
   logic [DEPTH-1:0] selected_next;
   logic [7:0]       other_request;
   logic [7:0]       selected_request;
   logic [7:0]       channel_request;
+  logic [7:0]       newcomer_open;
+  logic             newcomer_selected;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      will_request[e] = stay[e] & entry_credit[e];
+      requesting[e]       = entry_valid[e] & entry_credit[e];
+      other_requesting[e] = requesting[e] & !entry_selected[e];
     end
 
-    // Oldest requesting entry of each channel
+    // Oldest requesting entry of each channel, formed both for a channel
+    // whose selected entry stays and for one whose selected entry leaves, so
+    // that the match only picks between them
     for (int e = 0; e < DEPTH; e++) begin
-      logic blocked;
-      blocked = 1'b0;
+      logic blocked_kept;
+      logic blocked_sent;
+      blocked_kept = 1'b0;
+      blocked_sent = 1'b0;
       for (int f = 0; f < DEPTH; f++) begin
-        blocked = blocked | (will_request[f] & older[f][e] & (entry_channel[f] == entry_channel[e]));
+        if (f != e) begin
+          blocked_kept = blocked_kept | (requesting[f] & older[f][e] & (entry_channel[f] == entry_channel[e]));
+          blocked_sent = blocked_sent | (other_requesting[f] & older[f][e] & (entry_channel[f] == entry_channel[e]));
+        end
       end
-      selected_next[e] = will_request[e] & !blocked;
+      selected_if_kept[e] = requesting[e] & !blocked_kept;
+      selected_if_sent[e] = other_requesting[e] & !blocked_sent;
+      selected_next[e]    = matched[e] ? selected_if_sent[e] : selected_if_kept[e];
     end
 
     // Only the selected entry of the matched channel can leave, so each
@@ -227,19 +282,20 @@ module ssu_ingress #(
       other_request[c]    = 1'b0;
       selected_request[c] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        other_request[c]    = other_request[c] | (entry_valid[e] & !entry_selected[e] & entry_credit[e] & entry_channel_onehot[e][c]);
+        other_request[c]    = other_request[c] | (other_requesting[e] & entry_channel_onehot[e][c]);
         selected_request[c] = selected_request[c] | (entry_selected[e] & entry_credit[e] & entry_channel_onehot[e][c]);
       end
       channel_request[c] = other_request[c] | (selected_request[c] & !match[c]);
-      request_next[c]    = channel_request[c] | (accept & new_request & (new_channel == 3'(c)));
+      request_next[c]    = channel_request[c] | (accept & new_channel_onehot[c] & channel_offered[c]);
+      newcomer_open[c]   = channel_offered[c] & !channel_request[c];
     end
 
     // The newcomer is the youngest entry, selected only when no other entry
-    // of its channel requests
+    // of its channel requests. Its slot is free, so the terms above are zero
+    // for it.
+    newcomer_selected = |(new_channel_onehot & newcomer_open);
     for (int e = 0; e < DEPTH; e++) begin
-      if (arrive[e]) begin
-        selected_next[e] = new_request & !channel_request[new_channel];
-      end
+      selected_next[e] = selected_next[e] | (arrive[e] & newcomer_selected);
     end
   end
 
@@ -298,25 +354,40 @@ module ssu_ingress #(
   logic [OWED_WIDTH-1:0]  credit_owed;
   logic                   credit_started;
   logic                   send_credit;
-  logic [1:0]             credit_returned;
-  logic [OWED_WIDTH:0]    owed_sum;
+  logic [7:0]             selected_channel;
+  logic                   leaving;
+  logic [OWED_WIDTH:0]    owed_base;
+  logic [OWED_WIDTH:0]    owed_more;
+  logic [OWED_WIDTH-1:0]  owed_kept;
+  logic [OWED_WIDTH-1:0]  owed_sent;
   logic [OWED_WIDTH-1:0]  owed_next;
 
   // Initial credits first, then owed ones, one a cycle
-  assign send_credit     = (initial_left != '0) | (credit_owed != '0);
-  assign credit_returned = 2'(|depart) + 2'(drop);
+  assign send_credit = (initial_left != '0) | (credit_owed != '0);
 
-  // The count saturates so that a host ignoring its credits cannot wrap it
+  // An entry leaves when its channel is matched
   always_comb begin
-    owed_sum = {1'b0, credit_owed} + (OWED_WIDTH + 1)'(credit_returned);
+    for (int c = 0; c < 8; c++) begin
+      selected_channel[c] = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        selected_channel[c] = selected_channel[c] | (entry_selected[e] & entry_channel_onehot[e][c]);
+      end
+    end
+  end
+
+  assign leaving = |(match & selected_channel);
+
+  // The count saturates so that a host ignoring its credits cannot wrap it.
+  // Both counts are formed ahead of the late departure.
+  always_comb begin
+    owed_base = {1'b0, credit_owed} + (OWED_WIDTH + 1)'(drop);
     if (send_credit && initial_left == '0) begin
-      owed_sum = owed_sum - 1'b1;
+      owed_base = owed_base - 1'b1;
     end
-    if (owed_sum[OWED_WIDTH]) begin
-      owed_next = '1;
-    end else begin
-      owed_next = owed_sum[OWED_WIDTH-1:0];
-    end
+    owed_more = owed_base + 1'b1;
+    owed_kept = owed_base[OWED_WIDTH] ? '1 : owed_base[OWED_WIDTH-1:0];
+    owed_sent = owed_more[OWED_WIDTH] ? '1 : owed_more[OWED_WIDTH-1:0];
+    owed_next = leaving ? owed_sent : owed_kept;
   end
 
   always_ff @(posedge clk) begin

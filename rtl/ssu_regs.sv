@@ -22,9 +22,9 @@ module ssu_regs (
   input  logic [3:0]       credits_done,
   input  logic [3:0]       buffer_busy,
   input  logic [7:0]       egress_valid,
-  input  logic [7:0]       egress_ready,
 
   // Counter events
+  input  logic [7:0]       egress_write,
   input  logic [3:0]       count_accepted,
   input  logic [3:0]       count_dropped,
   input  logic [3:0]       count_overflow
@@ -83,25 +83,30 @@ module ssu_regs (
   localparam int COUNTERS = 20;
 
   // Events are registered first to keep the pins and the ingress decode off
-  // the counters. Each counter is two halves with the carry between them
-  // registered, and a read adds a carry still in flight.
+  // the counters. Each counter is two halves, and a flag registered a cycle
+  // ahead tells that the low half is full, so the high half steps at the
+  // same edge as the low half wraps and a read needs no adder.
   logic [COUNTERS-1:0]       count_event;
-  logic [COUNTERS-1:0]       count_carry;
+  logic [COUNTERS-1:0]       low_full;
   logic [COUNTERS-1:0][15:0] count_low;
   logic [COUNTERS-1:0][15:0] count_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_event <= '0;
-      count_carry <= '0;
+      low_full    <= '0;
       count_low   <= '0;
       count_high  <= '0;
     end else begin
-      count_event <= {egress_valid & egress_ready, count_overflow, count_dropped, count_accepted};
+      count_event <= {egress_write, count_overflow, count_dropped, count_accepted};
       for (int k = 0; k < COUNTERS; k++) begin
-        count_low[k]   <= count_low[k] + 16'(count_event[k]);
-        count_carry[k] <= count_event[k] & (count_low[k] == 16'hffff);
-        count_high[k]  <= count_high[k] + 16'(count_carry[k]);
+        if (count_event[k]) begin
+          count_low[k] <= count_low[k] + 1'b1;
+          low_full[k]  <= (count_low[k] == 16'hfffe);
+        end
+        if (count_event[k] && low_full[k]) begin
+          count_high[k] <= count_high[k] + 1'b1;
+        end
       end
     end
   end
@@ -110,60 +115,58 @@ module ssu_regs (
   // Read data
   // --------------------------------------------------------------------------
 
-  logic [31:0] status;
-  logic        counter_read;
-  logic [4:0]  counter_index;
-  logic [31:0] counter_value;
+  logic [7:0]          egress_status;
+  logic [31:0]         status;
+  logic                select_id;
+  logic                select_ctrl;
+  logic                select_status;
+  logic                select_starve;
+  logic [6:0]          select_mask;
+  logic [COUNTERS-1:0] select_counter;
 
-  assign status = {16'h0, egress_valid, buffer_busy, 2'b00, &credits_done, enable};
-
-  always_comb begin
-    counter_read  = 1'b0;
-    counter_index = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (word == ADDR_ACCEPTED + 14'(p)) begin
-        counter_read  = 1'b1;
-        counter_index = 5'(p);
-      end
-      if (word == ADDR_DROPPED + 14'(p)) begin
-        counter_read  = 1'b1;
-        counter_index = 5'(4 + p);
-      end
-      if (word == ADDR_OVERFLOW + 14'(p)) begin
-        counter_read  = 1'b1;
-        counter_index = 5'(8 + p);
-      end
+  // The egress valid bits come from the transport stages, one register
+  // beside each partition, and are registered again here before the read
+  // multiplexer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_status <= '0;
+    end else begin
+      egress_status <= egress_valid;
     end
-    for (int c = 0; c < 8; c++) begin
-      if (word == ADDR_WRITES + 14'(c)) begin
-        counter_read  = 1'b1;
-        counter_index = 5'(12 + c);
-      end
-    end
-    counter_value = {count_high[counter_index] + 16'(count_carry[counter_index]), count_low[counter_index]};
   end
 
+  assign status = {16'h0, egress_status, buffer_busy, 2'b00, &credits_done, enable};
+
+  // Read selects, at most one set
   always_comb begin
-    access_rdata = '0;
-    if (word == ADDR_ID) begin
-      access_rdata = ID_VALUE;
-    end
-    if (word == ADDR_CTRL) begin
-      access_rdata = {31'h0, enable};
-    end
-    if (word == ADDR_STATUS) begin
-      access_rdata = status;
-    end
-    if (word == ADDR_STARVE_LIMIT) begin
-      access_rdata = {24'h0, starve_limit};
-    end
+    select_id     = (word == ADDR_ID);
+    select_ctrl   = (word == ADDR_CTRL);
+    select_status = (word == ADDR_STATUS);
+    select_starve = (word == ADDR_STARVE_LIMIT);
     for (int i = 0; i < 7; i++) begin
-      if (word == ADDR_HASH_MASK + 14'(i)) begin
-        access_rdata = {16'h0, hash_mask[i]};
-      end
+      select_mask[i] = (word == ADDR_HASH_MASK + 14'(i));
     end
-    if (counter_read) begin
-      access_rdata = counter_value;
+    for (int p = 0; p < 4; p++) begin
+      select_counter[p]     = (word == ADDR_ACCEPTED + 14'(p));
+      select_counter[4 + p] = (word == ADDR_DROPPED + 14'(p));
+      select_counter[8 + p] = (word == ADDR_OVERFLOW + 14'(p));
+    end
+    for (int c = 0; c < 8; c++) begin
+      select_counter[12 + c] = (word == ADDR_WRITES + 14'(c));
+    end
+  end
+
+  // Read multiplexer as one AND-OR level
+  always_comb begin
+    access_rdata = ({32{select_id}} & ID_VALUE)
+                 | ({32{select_ctrl}} & {31'h0, enable})
+                 | ({32{select_status}} & status)
+                 | ({32{select_starve}} & {24'h0, starve_limit});
+    for (int i = 0; i < 7; i++) begin
+      access_rdata = access_rdata | ({32{select_mask[i]}} & {16'h0, hash_mask[i]});
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      access_rdata = access_rdata | ({32{select_counter[k]}} & {count_high[k], count_low[k]});
     end
   end
 

@@ -151,7 +151,7 @@ module ssu_top (
   logic [3:0]       count_dropped;
   logic [3:0]       count_overflow;
   logic [7:0]       egress_valid;
-  logic [7:0]       egress_ready;
+  logic [7:0]       egress_write;
 
   ssu_reg_cdc u_reg_cdc (
     .reg_clk      (reg_clk),
@@ -185,14 +185,11 @@ module ssu_top (
     .credits_done   (credits_done),
     .buffer_busy    (buffer_busy),
     .egress_valid   (egress_valid),
-    .egress_ready   (egress_ready),
+    .egress_write   (egress_write),
     .count_accepted (count_accepted),
     .count_dropped  (count_dropped),
     .count_overflow (count_overflow)
   );
-
-  assign egress_valid = {eg7_valid, eg6_valid, eg5_valid, eg4_valid, eg3_valid, eg2_valid, eg1_valid, eg0_valid};
-  assign egress_ready = {eg7_ready, eg6_ready, eg5_ready, eg4_ready, eg3_ready, eg2_ready, eg1_ready, eg0_ready};
 
   // --------------------------------------------------------------------------
   // Ingress ports and input buffers
@@ -202,98 +199,98 @@ module ssu_top (
   logic [3:0][7:0][3:0] select_bank;
   logic [3:0][99:0]     send_payload;
   logic [3:0][7:0]      match;
-  logic [127:0]         credit_ok;
+  logic [127:0]         bank_offer_next;
 
   ssu_ingress u_ingress0 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .ing_valid      (ing0_valid),
-    .ing_addr       (ing0_addr),
-    .ing_data       (ing0_data),
-    .ing_be         (ing0_be),
-    .ing_credit     (ing0_credit),
-    .enable         (enable),
-    .hash_mask      (hash_mask),
-    .request_next   (request_next[0]),
-    .select_bank    (select_bank[0]),
-    .credit_ok      (credit_ok),
-    .match          (match[0]),
-    .send_payload   (send_payload[0]),
-    .count_accepted (count_accepted[0]),
-    .count_dropped  (count_dropped[0]),
-    .count_overflow (count_overflow[0]),
-    .buffer_busy    (buffer_busy[0]),
-    .credits_done   (credits_done[0])
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .ing_valid       (ing0_valid),
+    .ing_addr        (ing0_addr),
+    .ing_data        (ing0_data),
+    .ing_be          (ing0_be),
+    .ing_credit      (ing0_credit),
+    .enable          (enable),
+    .hash_mask       (hash_mask),
+    .request_next    (request_next[0]),
+    .select_bank     (select_bank[0]),
+    .bank_offer_next (bank_offer_next),
+    .match           (match[0]),
+    .send_payload    (send_payload[0]),
+    .count_accepted  (count_accepted[0]),
+    .count_dropped   (count_dropped[0]),
+    .count_overflow  (count_overflow[0]),
+    .buffer_busy     (buffer_busy[0]),
+    .credits_done    (credits_done[0])
   );
 
   ssu_ingress u_ingress1 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .ing_valid      (ing1_valid),
-    .ing_addr       (ing1_addr),
-    .ing_data       (ing1_data),
-    .ing_be         (ing1_be),
-    .ing_credit     (ing1_credit),
-    .enable         (enable),
-    .hash_mask      (hash_mask),
-    .request_next   (request_next[1]),
-    .select_bank    (select_bank[1]),
-    .credit_ok      (credit_ok),
-    .match          (match[1]),
-    .send_payload   (send_payload[1]),
-    .count_accepted (count_accepted[1]),
-    .count_dropped  (count_dropped[1]),
-    .count_overflow (count_overflow[1]),
-    .buffer_busy    (buffer_busy[1]),
-    .credits_done   (credits_done[1])
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .ing_valid       (ing1_valid),
+    .ing_addr        (ing1_addr),
+    .ing_data        (ing1_data),
+    .ing_be          (ing1_be),
+    .ing_credit      (ing1_credit),
+    .enable          (enable),
+    .hash_mask       (hash_mask),
+    .request_next    (request_next[1]),
+    .select_bank     (select_bank[1]),
+    .bank_offer_next (bank_offer_next),
+    .match           (match[1]),
+    .send_payload    (send_payload[1]),
+    .count_accepted  (count_accepted[1]),
+    .count_dropped   (count_dropped[1]),
+    .count_overflow  (count_overflow[1]),
+    .buffer_busy     (buffer_busy[1]),
+    .credits_done    (credits_done[1])
   );
 
   ssu_ingress u_ingress2 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .ing_valid      (ing2_valid),
-    .ing_addr       (ing2_addr),
-    .ing_data       (ing2_data),
-    .ing_be         (ing2_be),
-    .ing_credit     (ing2_credit),
-    .enable         (enable),
-    .hash_mask      (hash_mask),
-    .request_next   (request_next[2]),
-    .select_bank    (select_bank[2]),
-    .credit_ok      (credit_ok),
-    .match          (match[2]),
-    .send_payload   (send_payload[2]),
-    .count_accepted (count_accepted[2]),
-    .count_dropped  (count_dropped[2]),
-    .count_overflow (count_overflow[2]),
-    .buffer_busy    (buffer_busy[2]),
-    .credits_done   (credits_done[2])
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .ing_valid       (ing2_valid),
+    .ing_addr        (ing2_addr),
+    .ing_data        (ing2_data),
+    .ing_be          (ing2_be),
+    .ing_credit      (ing2_credit),
+    .enable          (enable),
+    .hash_mask       (hash_mask),
+    .request_next    (request_next[2]),
+    .select_bank     (select_bank[2]),
+    .bank_offer_next (bank_offer_next),
+    .match           (match[2]),
+    .send_payload    (send_payload[2]),
+    .count_accepted  (count_accepted[2]),
+    .count_dropped   (count_dropped[2]),
+    .count_overflow  (count_overflow[2]),
+    .buffer_busy     (buffer_busy[2]),
+    .credits_done    (credits_done[2])
   );
 
   ssu_ingress u_ingress3 (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .scan_en        (scan_en),
-    .ing_valid      (ing3_valid),
-    .ing_addr       (ing3_addr),
-    .ing_data       (ing3_data),
-    .ing_be         (ing3_be),
-    .ing_credit     (ing3_credit),
-    .enable         (enable),
-    .hash_mask      (hash_mask),
-    .request_next   (request_next[3]),
-    .select_bank    (select_bank[3]),
-    .credit_ok      (credit_ok),
-    .match          (match[3]),
-    .send_payload   (send_payload[3]),
-    .count_accepted (count_accepted[3]),
-    .count_dropped  (count_dropped[3]),
-    .count_overflow (count_overflow[3]),
-    .buffer_busy    (buffer_busy[3]),
-    .credits_done   (credits_done[3])
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .ing_valid       (ing3_valid),
+    .ing_addr        (ing3_addr),
+    .ing_data        (ing3_data),
+    .ing_be          (ing3_be),
+    .ing_credit      (ing3_credit),
+    .enable          (enable),
+    .hash_mask       (hash_mask),
+    .request_next    (request_next[3]),
+    .select_bank     (select_bank[3]),
+    .bank_offer_next (bank_offer_next),
+    .match           (match[3]),
+    .send_payload    (send_payload[3]),
+    .count_accepted  (count_accepted[3]),
+    .count_dropped   (count_dropped[3]),
+    .count_overflow  (count_overflow[3]),
+    .buffer_busy     (buffer_busy[3]),
+    .credits_done    (credits_done[3])
   );
 
   // --------------------------------------------------------------------------
@@ -302,20 +299,22 @@ module ssu_top (
 
   logic [7:0]       out_valid;
   logic [7:0][99:0] out_payload;
-  logic [7:0][15:0] free_banks;
+  logic [7:0]       free_valid;
+  logic [7:0][3:0]  free_bank;
 
   ssu_xbar u_xbar (
-    .clk          (clk),
-    .rst_n        (clk_rst_n),
-    .scan_en      (scan_en),
-    .request_next (request_next),
-    .select_bank  (select_bank),
-    .send_payload (send_payload),
-    .match        (match),
-    .credit_ok    (credit_ok),
-    .free_banks   (free_banks),
-    .out_valid    (out_valid),
-    .out_payload  (out_payload)
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .request_next    (request_next),
+    .select_bank     (select_bank),
+    .send_payload    (send_payload),
+    .match           (match),
+    .bank_offer_next (bank_offer_next),
+    .free_valid      (free_valid),
+    .free_bank       (free_bank),
+    .out_valid       (out_valid),
+    .out_payload     (out_payload)
   );
 
   // --------------------------------------------------------------------------
@@ -353,7 +352,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[0]),
     .partition_free_valid (partition_free_valid[0]),
     .partition_free_bank  (partition_free_bank[0]),
-    .free_banks           (free_banks[0])
+    .free_valid           (free_valid[0]),
+    .free_bank            (free_bank[0]),
+    .eg_valid             (eg0_valid),
+    .eg_ready             (eg0_ready),
+    .egress_valid         (egress_valid[0]),
+    .egress_write         (egress_write[0])
   );
 
   ssu_channel u_chan0 (
@@ -400,7 +404,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[1]),
     .partition_free_valid (partition_free_valid[1]),
     .partition_free_bank  (partition_free_bank[1]),
-    .free_banks           (free_banks[1])
+    .free_valid           (free_valid[1]),
+    .free_bank            (free_bank[1]),
+    .eg_valid             (eg1_valid),
+    .eg_ready             (eg1_ready),
+    .egress_valid         (egress_valid[1]),
+    .egress_write         (egress_write[1])
   );
 
   ssu_channel u_chan1 (
@@ -447,7 +456,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[2]),
     .partition_free_valid (partition_free_valid[2]),
     .partition_free_bank  (partition_free_bank[2]),
-    .free_banks           (free_banks[2])
+    .free_valid           (free_valid[2]),
+    .free_bank            (free_bank[2]),
+    .eg_valid             (eg2_valid),
+    .eg_ready             (eg2_ready),
+    .egress_valid         (egress_valid[2]),
+    .egress_write         (egress_write[2])
   );
 
   ssu_channel u_chan2 (
@@ -494,7 +508,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[3]),
     .partition_free_valid (partition_free_valid[3]),
     .partition_free_bank  (partition_free_bank[3]),
-    .free_banks           (free_banks[3])
+    .free_valid           (free_valid[3]),
+    .free_bank            (free_bank[3]),
+    .eg_valid             (eg3_valid),
+    .eg_ready             (eg3_ready),
+    .egress_valid         (egress_valid[3]),
+    .egress_write         (egress_write[3])
   );
 
   ssu_channel u_chan3 (
@@ -541,7 +560,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[4]),
     .partition_free_valid (partition_free_valid[4]),
     .partition_free_bank  (partition_free_bank[4]),
-    .free_banks           (free_banks[4])
+    .free_valid           (free_valid[4]),
+    .free_bank            (free_bank[4]),
+    .eg_valid             (eg4_valid),
+    .eg_ready             (eg4_ready),
+    .egress_valid         (egress_valid[4]),
+    .egress_write         (egress_write[4])
   );
 
   ssu_channel u_chan4 (
@@ -588,7 +612,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[5]),
     .partition_free_valid (partition_free_valid[5]),
     .partition_free_bank  (partition_free_bank[5]),
-    .free_banks           (free_banks[5])
+    .free_valid           (free_valid[5]),
+    .free_bank            (free_bank[5]),
+    .eg_valid             (eg5_valid),
+    .eg_ready             (eg5_ready),
+    .egress_valid         (egress_valid[5]),
+    .egress_write         (egress_write[5])
   );
 
   ssu_channel u_chan5 (
@@ -635,7 +664,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[6]),
     .partition_free_valid (partition_free_valid[6]),
     .partition_free_bank  (partition_free_bank[6]),
-    .free_banks           (free_banks[6])
+    .free_valid           (free_valid[6]),
+    .free_bank            (free_bank[6]),
+    .eg_valid             (eg6_valid),
+    .eg_ready             (eg6_ready),
+    .egress_valid         (egress_valid[6]),
+    .egress_write         (egress_write[6])
   );
 
   ssu_channel u_chan6 (
@@ -682,7 +716,12 @@ module ssu_top (
     .cfg_starve_limit     (cfg_starve_limit[7]),
     .partition_free_valid (partition_free_valid[7]),
     .partition_free_bank  (partition_free_bank[7]),
-    .free_banks           (free_banks[7])
+    .free_valid           (free_valid[7]),
+    .free_bank            (free_bank[7]),
+    .eg_valid             (eg7_valid),
+    .eg_ready             (eg7_ready),
+    .egress_valid         (egress_valid[7]),
+    .egress_write         (egress_write[7])
   );
 
   ssu_channel u_chan7 (

@@ -27,7 +27,14 @@ module ssu_transport (
   // Free return
   input  logic        partition_free_valid,
   input  logic [3:0]  partition_free_bank,
-  output logic [15:0] free_banks
+  output logic        free_valid,
+  output logic [3:0]  free_bank,
+
+  // Egress observation
+  input  logic        eg_valid,
+  input  logic        eg_ready,
+  output logic        egress_valid,
+  output logic        egress_write
 );
 
   logic        reset_stage_n;
@@ -86,14 +93,30 @@ module ssu_transport (
     end
   end
 
-  // Free return stage, decoded to keep it short at the crossbar
+  // Free return stage. The crossbar registers the pulse again and decodes
+  // it there, so the long wire back carries five bits and no logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_banks <= '0;
-    end else if (partition_free_valid) begin
-      free_banks <= 16'h0001 << partition_free_bank;
+      free_valid <= 1'b0;
     end else begin
-      free_banks <= '0;
+      free_valid <= partition_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_bank <= partition_free_bank;
+  end
+
+  // Egress status and write events are registered here, beside the
+  // partition, because the register file is too far from the egress pins to
+  // be reached in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_valid <= 1'b0;
+      egress_write <= 1'b0;
+    end else begin
+      egress_valid <= eg_valid;
+      egress_write <= eg_valid & eg_ready;
     end
   end
 

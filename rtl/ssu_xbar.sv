@@ -12,10 +12,11 @@ module ssu_xbar (
   input  logic [3:0][7:0][3:0] select_bank,
   input  logic [3:0][99:0]     send_payload,
   output logic [3:0][7:0]      match,
-  output logic [127:0]         credit_ok,
+  output logic [127:0]         bank_offer_next,
 
   // Free return
-  input  logic [7:0][15:0]     free_banks,
+  input  logic [7:0]           free_valid,
+  input  logic [7:0][3:0]      free_bank,
 
   // Output registers
   output logic [7:0]           out_valid,
@@ -146,11 +147,9 @@ module ssu_xbar (
   logic [7:0][15:0][4:0] bank_credit;
   logic [7:0][15:0]      consume;
   logic [7:0][15:0]      give;
+  logic [7:0][15:0]      give_next;
 
-  // A bank is offered for the next cycle when it keeps a credit whatever is
-  // granted in this cycle: two credits left, or one with a free pulse now.
-  // The last credit is then used only in a cycle that returns one, which
-  // keeps the grants and selections of this cycle out of the request path.
+  // Elements taken in this cycle
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       for (int b = 0; b < 16; b++) begin
@@ -158,8 +157,6 @@ module ssu_xbar (
         for (int i = 0; i < 4; i++) begin
           consume[c][b] = consume[c][b] | (match[i][c] & (select_bank[i][c] == 4'(b)));
         end
-        give[c][b]            = free_banks[c][b];
-        credit_ok[c * 16 + b] = (bank_credit[c][b] >= 5'd2) | give[c][b];
       end
     end
   end
@@ -188,6 +185,41 @@ module ssu_xbar (
           bank_credit[c][b] <= credit_kept[c][b];
         end
       end
+    end
+  end
+
+  // Free pulses from the transport stages are registered a second time here,
+  // so the wire from the far partitions ends in a register
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 16; b++) begin
+        give_next[c][b] = free_valid[c] & (free_bank[c] == 4'(b));
+      end
+    end
+  end
+
+  // A bank is offered for the next cycle when it keeps a credit whatever is
+  // granted in this cycle: two credits left, or one with a free pulse now.
+  // The last credit is then used only in a cycle that returns one, which
+  // keeps the grants and selections of this cycle out of the request path.
+  // Each input buffer registers the offer next to its lookups.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (consume[c][b]) begin
+          bank_offer_next[c * 16 + b] = (credit_taken[c][b] >= 5'd2) | give_next[c][b];
+        end else begin
+          bank_offer_next[c * 16 + b] = (credit_kept[c][b] >= 5'd2) | give_next[c][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      give <= '0;
+    end else begin
+      give <= give_next;
     end
   end
 
