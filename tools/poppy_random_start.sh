@@ -26,7 +26,8 @@ for seed in $seeds; do
     --two-state=random:"$seed" --two-state-module ssu_top \
     +test=resets +seed="$seed" > "$log" 2>&1
   status=$?
-  last=$(grep -v '^- ' "$log" | tail -1)
+  # The simulator's own closing notes follow the bench's last line
+  last=$(grep -v -e '^- ' -e '^poppy: ' "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     echo "random start $seed: pass"
   else
