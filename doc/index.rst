@@ -18,4 +18,7 @@ design_review.rst   Tickhill-SSU Design Review        Findings of the plan revie
                                                       with covering tests
 integration.rst     Tickhill-SSU Integration Notes    Connections, bring-up and
                                                       hand-off views
+models.rst          Tickhill-SSU Protocol Models      Murphi models of the messages
+                                                      and the select pipeline, and
+                                                      the credit-loop model
 ==================  ================================  ==============================
