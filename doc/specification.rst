@@ -436,7 +436,9 @@ its bank would keep a stale hit bit. Against a gathered entry, it would keep a s
 same-line bit, and that bit could later pull the bytes of a refilled slot into another
 line's write. For the same reason the gather is also ANDed with valid. Because a
 freed entry is loaded again two cycles after its gather at the earliest (section 5.2),
-each of these two measures would prevent the stale gather alone. Both are kept.
+each of these two measures would prevent the stale gather alone. Both are kept. The
+two-cycle reuse delay is no safeguard by itself: with neither measure, the select
+model writes an element's bytes twice (Tickhill-SSU Protocol Models).
 
 5.4 Select loop
 ---------------
@@ -496,7 +498,8 @@ A precharge notice on eg_pre is registered at the partition pins. In the next cy
 closes the open row of its bank and clears the hit bits of that bank's entries, which
 are found from registered values outside the select loop. If a selection in the same
 bank is made in that cycle, the selection wins and its row stays open, because the
-selected write will open that row again at the controller. Notices are ignored while
+selected write will open that row again at the controller. The notice acts on the next
+state only, so the selection in its cycle still uses the hit bits from before it. Notices are ignored while
 the partition is in reset.
 
 A notice can also refer to a precharge that the controller made before it received
