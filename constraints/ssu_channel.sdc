@@ -83,7 +83,7 @@ set_load 10 [all_outputs]
 #                       setup 10, clock 60 (135, margin 165)
 #   eg_valid, eg_data,  clock 60, band buffer and drop 67, die pin      600   -10
 #   eg_mask, eg_cmd     470
-#   test and scan pins  30% of the period                               30%     0
+#   test and scan pins  50% of the period in func, 40% in shift         50%     0
 #
 # The transport stage stands beside every partition, so partitions 0 and 7,
 # 340 um from the crossbar, see the same boundary paths as the others. The
@@ -92,15 +92,24 @@ set_load 10 [all_outputs]
 #
 # Hold figures are at FF, with 30 ps between the clocks. An input gets its
 # earliest outside arrival less 30 (0 where that is positive), an output the
-# capture register's hold plus 30 less its shortest outside path. In shift
-# mode every port gets 30% of the 10000 ps period.
+# capture register's hold plus 30 less its shortest outside path.
+#
+# In shift mode the die pins have 30% of the 10000 ps period outside, and the
+# top's path to a partition pin added 44 to 548 ps in the first flat run, so
+# every partition port gets 40%. In func mode the chain ends of partitions 0
+# and 1 lie about 450 um from the test pins (548 ps in the same run), and the
+# chains carry no data, so the test pins get half the period.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set test_inputs  [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
-set test_budget  [expr {0.3 * $clock_period}]
+if {$mode eq "shift"} {
+  set test_budget [expr {0.4 * $clock_period}]
+} else {
+  set test_budget [expr {0.5 * $clock_period}]
+}
 
 set element_inputs [get_ports {in_valid in_bank[*] in_row[*] in_col[*] in_slot[*] in_be[*] in_data[*]
                                 rst_n cfg_starve_limit[*]}]

@@ -1,0 +1,466 @@
+# ============================================================================
+# flat_timing.tcl : flat timing of both levels and partition budgets
+# ============================================================================
+
+set root [file normalize [file dirname [info script]]/..]
+source $root/flow/common/kit.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set mode              [setting FLAT_MODE func]
+set corner            [setting FLAT_CORNER SS]
+set top_netlist       [setting FLAT_TOP_NETLIST $root/build/ssu_top/final/ssu_top.v]
+set top_spef          [setting FLAT_TOP_SPEF $root/build/ssu_top/final/ssu_top.spef]
+set partition_netlist [setting FLAT_PARTITION_NETLIST $root/build/ssu_channel/final/ssu_channel.v]
+set partition_spef    [setting FLAT_PARTITION_SPEF $root/build/ssu_channel/final/ssu_channel.spef]
+set sdc_file          [setting FLAT_SDC $root/constraints/ssu_top.sdc]
+set report_dir        [setting FLAT_REPORT_DIR $root/build/f4_checks/flat_timing]
+set label             ${mode}_$corner
+set partitions        {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}
+
+# Any error ends the session with a FAIL line, so that a crash, a missing
+# file or a bad constraint is never read as a pass.
+proc give_up {message} {
+  global label
+  puts "FAIL flat_timing $label: $message"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+
+# Outside delay that the partition's constraints allow at each pin group,
+# as max and min in ps from the mean clock arrival at its registers. They
+# repeat constraints/ssu_channel.sdc. The test pins get half the period in
+# func, and in shift every pin gets 40%.
+proc budgets {mode period} {
+  set test [expr {($mode eq "shift" ? 0.4 : 0.5) * $period}]
+  if {$mode eq "shift"} {
+    return [list \
+      element    input  {in_* rst_n cfg_starve_limit*}        $test 0 \
+      egress_in  input  {eg_ready eg_pre*}                    $test 0 \
+      free       output {free_*}                              $test 0 \
+      egress_out output {eg_valid eg_data* eg_mask* eg_cmd*}  $test 0 \
+      test_in    input  {test_mode scan_en scan_in*}          $test 0 \
+      test_out   output {scan_out*}                           $test 0]
+  }
+  return [list \
+    element    input  {in_* rst_n cfg_starve_limit*}          300   0 \
+    egress_in  input  {eg_ready eg_pre*}                      600 -10 \
+    free       output {free_*}                                300 -40 \
+    egress_out output {eg_valid eg_data* eg_mask* eg_cmd*}    600 -10 \
+    test_in    input  {test_mode scan_en scan_in*}          $test   0 \
+    test_out   output {scan_out*}                           $test   0]
+}
+
+# Clock uncertainty of setup and hold, which the partition's own timing
+# takes off before its output budgets
+set setup_uncertainty 35.0
+set hold_uncertainty  8.0
+
+# Pins that may have no arrival or no required time. The test enables are
+# constants in both modes, and the reserved command bits are tied low.
+set untimed_allowed {test_mode scan_en eg_cmd\[2[6-9]\] eg_cmd\[3[0-9]\]}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+  give_up "unknown mode '$mode' or corner '$corner'"
+}
+if {$top_spef eq "none"} {
+  set top_spef ""
+}
+foreach file [concat $top_netlist $partition_netlist $partition_spef $top_spef $sdc_file] {
+  if {![file exists $file]} {
+    give_up "$file not found"
+  }
+}
+file mkdir $report_dir
+
+# Fill, decap and tap cells have no pins but would add a million instances
+# to the session, so they are dropped from run-time copies of the netlists.
+proc without_physical_cells {netlist copy} {
+  set in  [open $netlist]
+  set out [open $copy w]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*(FILLER|DECAP|TAPCELL)\S*\s+\S+\s*\(\);\s*$} $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  return $copy
+}
+
+if {[catch {
+  kit_read_libs $corner [list $kit_lib_dir/fakeregfile_128x64.lib]
+  read_verilog [without_physical_cells $partition_netlist $report_dir/${label}_partition.v]
+  read_verilog [without_physical_cells $top_netlist $report_dir/${label}_top.v]
+
+  # A timer with a layout database needs the cell views and must keep the
+  # partitions as modules, or their pins would vanish.
+  if {[info commands ::ord::get_db] ne ""} {
+    kit_read_lefs [list $kit_dir/lef/fakeregfile_128x64.lef]
+    link_design -hier ssu_top
+  } else {
+    link_design ssu_top
+  }
+} message]} {
+  give_up "design not linked: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so each level's SPEF serves both
+# corners.
+if {[catch {
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+  }
+  foreach instance $partitions {
+    read_spef -path $instance $partition_spef
+  }
+} message]} {
+  give_up "parasitics not read: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::env(SSU_SDC_MODE) $mode
+set ::clock_tree_built 1
+if {[catch {
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+
+  # The register files have a typical view only, so they get the wider
+  # derate that the partition's own constraints give them.
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+} message]} {
+  give_up "constraints not read: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc note {text} {
+  global results
+  puts $text
+  puts $results $text
+}
+
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc timed {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+proc worst {values side} {
+  set kept {}
+  foreach value $values {
+    if {[timed $value]} {
+      lappend kept $value
+    }
+  }
+  if {![llength $kept]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$kept]
+}
+
+# Leaf pins and ports of the top net at a partition pin, and of the net
+# inside the partition behind it
+proc outer_pins {pin direction} {
+  set net [get_nets -of_objects $pin]
+  set pins {}
+  foreach other [get_pins -of_objects $net] {
+    if {![get_property $other is_hierarchical] && [get_property $other direction] ne $direction} {
+      lappend pins $other
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    lappend pins $port
+  }
+  return $pins
+}
+
+proc inner_pins {pin direction} {
+  set pins {}
+  foreach other [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+    if {![get_property $other is_hierarchical] && [get_property $other direction] eq $direction} {
+      lappend pins $other
+    }
+  }
+  return $pins
+}
+
+proc pin_values {pins property} {
+  set values {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      lappend values [get_property $pin ${property}_$edge]
+    }
+  }
+  return $values
+}
+
+# Mean early and late clock arrival at a partition's registers. The
+# partition's constraints put every budget on a register near the mean, and
+# the timer takes its late arrival for input setup and output hold and its
+# early one for the others. Clock gates and register files are left out.
+proc clock_means {instance} {
+  set early_total 0.0
+  set late_total  0.0
+  set count 0
+  foreach pin [get_pins -quiet $instance/*/CLK] {
+    if {![regexp {^(SDFH|DFFH)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {[timed $early] && [timed $late]} {
+      set early_total [expr {$early_total + $early}]
+      set late_total  [expr {$late_total + $late}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clocked registers found in $instance"
+  }
+  return [list [expr {$early_total / $count}] [expr {$late_total / $count}]]
+}
+
+# ----------------------------------------------------------------------------
+# Whole design
+# ----------------------------------------------------------------------------
+
+set faults {}
+set results [open $report_dir/$label.rpt w]
+if {[catch {
+  set setup_wns [ps [sta::worst_slack_cmd max]]
+  set setup_tns [ps [sta::total_negative_slack_cmd max]]
+  set hold_wns  [ps [sta::worst_slack_cmd min]]
+  set hold_tns  [ps [sta::total_negative_slack_cmd min]]
+  note [format "%-8s %-4s setup WNS %8.1f ps  TNS %10.1f ps" $mode $corner $setup_wns $setup_tns]
+  note [format "%-8s %-4s hold  WNS %8.1f ps  TNS %10.1f ps" $mode $corner $hold_wns $hold_tns]
+  if {$setup_wns < 0 || $hold_wns < 0} {
+    lappend faults [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
+  }
+
+  # Every loaded net must carry parasitics from one of the SPEF files. The
+  # extraction writes nothing for a net without loads, such as an unused
+  # adder output, so such drivers are left out.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated ""
+  set partial ""
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+      set unannotated $count
+      set section none
+    } elseif {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+      set partial $count
+      set section partial
+    } elseif {$section eq "none" && [regexp {^\s*(\S+)\s*$} $line -> name]} {
+      set driver [get_pins -quiet $name]
+      if {$driver ne ""} {
+        set net [get_nets -of_objects $driver]
+        if {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+          incr unloaded
+        }
+      }
+    }
+  }
+  if {$unannotated eq "" || $partial eq ""} {
+    lappend faults "parasitic annotation report not read"
+  } elseif {$top_spef ne "" && ($unannotated - $unloaded != 0 || $partial != 0)} {
+    lappend faults "[expr {$unannotated - $unloaded}] loaded nets without parasitics and $partial with part of them"
+  }
+  note "parasitics: $unannotated drivers unannotated ($unloaded without loads), $partial partially"
+
+  # --------------------------------------------------------------------------
+  # Boundary pins
+  # --------------------------------------------------------------------------
+
+  set period [get_property [get_clocks clk] period]
+  set budgets [budgets $mode $period]
+
+  note ""
+  note [format "%-8s %-11s %5s %9s %9s %9s %9s %9s %9s %6s" Instance Group Pins \
+    "Out max" Budget "Out min" Budget "Setup" "Hold" Misses]
+
+  foreach instance $partitions {
+    lassign [clock_means $instance] early_clock late_clock
+    set boundary [dict create input {setup {} hold {}} output {setup {} hold {}}]
+    set untimed 0
+    foreach {group direction patterns budget_max budget_min} $budgets {
+      set pins {}
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] {
+          if {[get_property $pin direction] eq $direction} {
+            lappend pins $pin
+          }
+        }
+      }
+      if {![llength $pins]} {
+        lappend faults "$instance has no $group pins"
+        continue
+      }
+
+      set outside_max {}
+      set outside_min {}
+      set misses 0
+      set setup {}
+      set hold {}
+      foreach pin $pins {
+        set name [string range [get_full_name $pin] [string length $instance/] end]
+        if {$direction eq "input"} {
+          # Latest arrival at the loads inside, earliest at the driver
+          # outside, so that the wire counts against either budget.
+          set loads   [inner_pins $pin input]
+          set drivers [outer_pins $pin input]
+          set latest   [worst [pin_values $loads arrival_max] max]
+          set earliest [worst [pin_values $drivers arrival_min] min]
+          set pin_setup [worst [pin_values $loads slack_max] min]
+          set pin_hold  [worst [pin_values $loads slack_min] min]
+          set late  [expr {$latest eq "" ? "" : $latest - $late_clock}]
+          set early [expr {$earliest eq "" ? "" : $earliest - $early_clock}]
+        } else {
+          # Required time at the driver inside for the loads outside, the
+          # wire included for setup and left out for hold.
+          set drivers [inner_pins $pin output]
+          set loads   [outer_pins $pin output]
+          if {[llength $drivers] != 1} {
+            lappend faults "$instance/$name has [llength $drivers] drivers inside"
+            continue
+          }
+          set required_max {}
+          set required_min {}
+          foreach load $loads {
+            foreach edge {rise fall} {
+              set arrival_driver [get_property [lindex $drivers 0] arrival_max_$edge]
+              set slack_late     [get_property $load slack_max_$edge]
+              if {[timed $arrival_driver] && [timed $slack_late]} {
+                lappend required_max [expr {$arrival_driver + $slack_late}]
+              }
+              set arrival_load [get_property $load arrival_min_$edge]
+              set slack_early  [get_property $load slack_min_$edge]
+              if {[timed $arrival_load] && [timed $slack_early]} {
+                lappend required_min [expr {$arrival_load - $slack_early}]
+              }
+            }
+          }
+          set required_late  [worst $required_max min]
+          set required_early [worst $required_min max]
+          set late  [expr {$required_late eq "" ? "" : \
+                             $period + $early_clock - $setup_uncertainty - $required_late}]
+          set early [expr {$required_early eq "" ? "" : $late_clock + $hold_uncertainty - $required_early}]
+          set pin_setup [worst [pin_values $loads slack_max] min]
+          set pin_hold  [worst [pin_values $loads slack_min] min]
+        }
+
+        if {$late eq "" || $early eq ""} {
+          set allowed 0
+          foreach pattern $untimed_allowed {
+            if {[regexp "^$pattern\$" $name]} {
+              set allowed 1
+            }
+          }
+          if {!$allowed} {
+            lappend faults "$instance/$name is not timed"
+          }
+          incr untimed
+          continue
+        }
+        lappend outside_max $late
+        lappend outside_min $early
+        if {$pin_setup ne ""} { lappend setup $pin_setup }
+        if {$pin_hold ne ""}  { lappend hold $pin_hold }
+        if {$late > $budget_max} {
+          lappend faults [format "%s/%s outside max %.1f ps over the budget %.1f" $instance $name $late $budget_max]
+        }
+        if {$early < $budget_min} {
+          lappend faults [format "%s/%s outside min %.1f ps under the budget %.1f" $instance $name $early $budget_min]
+        }
+        if {$late > $budget_max || $early < $budget_min} {
+          incr misses
+        }
+      }
+
+      if {![llength $outside_max]} {
+        note [format "%-8s %-11s %5d %9s %9.1f %9s %9.1f %9s %9s %6s" $instance $group [llength $pins] \
+          - $budget_max - $budget_min - - -]
+        continue
+      }
+      set group_setup [worst $setup min]
+      set group_hold  [worst $hold min]
+      foreach check {setup hold} value [list $group_setup $group_hold] {
+        dict set boundary $direction $check [concat [dict get $boundary $direction $check] $value]
+      }
+      note [format "%-8s %-11s %5d %9.1f %9.1f %9.1f %9.1f %9s %9s %6d" $instance $group [llength $pins] \
+        [worst $outside_max max] $budget_max [worst $outside_min min] $budget_min \
+        [expr {$group_setup eq "" ? "-" : [format %.1f $group_setup]}] \
+        [expr {$group_hold eq "" ? "-" : [format %.1f $group_hold]}] $misses]
+    }
+    set summary {}
+    foreach direction {input output} word {in out} {
+      set worst_setup [worst [dict get $boundary $direction setup] min]
+      set worst_hold  [worst [dict get $boundary $direction hold] min]
+      lappend summary [format "%s setup %s hold %s" $word \
+        [expr {$worst_setup eq "" ? "-" : [format %.1f $worst_setup]}] \
+        [expr {$worst_hold eq "" ? "-" : [format %.1f $worst_hold]}]]
+    }
+    note [format "%-8s boundary paths: %s ps, clock %.1f early %.1f late, %d pins untimed" $instance \
+      [join $summary ", "] $early_clock $late_clock $untimed]
+  }
+
+  # --------------------------------------------------------------------------
+  # Worst paths
+  # --------------------------------------------------------------------------
+
+  puts $results ""
+  foreach fault $faults {
+    puts $results $fault
+  }
+  close $results
+  report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_dir/$label.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/$label.rpt
+
+} message]} {
+  give_up "analysis stopped: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$top_spef eq ""} {
+  lappend faults "no parasitics for the top, so this is an estimate only"
+}
+foreach fault [lrange $faults 0 19] {
+  puts "  $fault"
+}
+if {[llength $faults]} {
+  puts [format "FAIL flat_timing %s: %d faults, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label [llength $faults] $setup_wns $hold_wns]
+  exit 1
+}
+puts [format "PASS flat_timing %s: setup WNS %.1f ps, hold WNS %.1f ps, budgets met at all %d partitions" \
+  $label $setup_wns $hold_wns [llength $partitions]]
+exit 0
