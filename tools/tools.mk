@@ -44,7 +44,7 @@ CHANNEL_PARAMS ?=
 # The partition's slow view, once the layout flow has written it
 CHANNEL_SLOW_LIB ?= build/ssu_channel/views/ssu_channel_slow.lib
 
-.PHONY: synth-channel synth-top eqcheck-channel
+.PHONY: synth-channel synth-top eqcheck-channel equiv-channel
 
 synth-channel:
 	mkdir -p $(CHANNEL_SYNTH_DIR)
@@ -107,3 +107,6 @@ eqcheck-channel:
 	@echo "eqcheck: $(CHANNEL_EQ_NETLIST) against the RTL"
 	cd $(CHANNEL_EQ_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; \
 	  tail -20 eqcheck.out; echo "eqcheck exit $$status"; test $$status -eq 0; }
+
+# Name of the step that files outside this folder use
+equiv-channel: eqcheck-channel
