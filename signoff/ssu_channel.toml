@@ -31,6 +31,17 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["eg_cmd[26]", "eg_cmd[27]", "eg_cmd[28]", "eg_cmd[29]", "eg_cmd[30]",
+          "eg_cmd[31]", "eg_cmd[32]", "eg_cmd[33]", "eg_cmd[34]", "eg_cmd[35]",
+          "eg_cmd[36]", "eg_cmd[37]", "eg_cmd[38]", "eg_cmd[39]"]
+reason = "the reserved command bits are driven low (Tickhill-SSU Ports and Registers, section 3.2)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -52,18 +52,38 @@ proc kit_read_lefs {macro_lefs} {
 }
 
 # The cell libraries go first because the first Liberty read sets the time
-# unit (ps), and the kit's register file views are in ns.
-proc kit_read_libs {corner macro_libs} {
+# unit (ps), and the kit's register file views are in ns. A scene name reads
+# the files into that scene of a session with several corners.
+proc kit_read_libs {corner macro_libs {scene ""}} {
   global kit_lib_dir kit_vts
+  set files {}
   foreach vt $kit_vts {
     foreach group {AO OA SIMPLE} {
-      read_liberty $kit_lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
+      lappend files $kit_lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    read_liberty $kit_lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend files $kit_lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+    lappend files $kit_lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
-  foreach lib $macro_libs {
-    read_liberty $lib
+  foreach file [concat $files $macro_libs] {
+    if {$scene eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $scene $file
+    }
+  }
+}
+
+# Slow and fast corners in one session, for repairs that weigh setup and
+# hold together. corners pairs each scene with the kit's corner.
+#
+# The FF libraries lack a few XOR and XNOR timing groups that the SS ones
+# have, and the timer warns of each such cell when it first times one. The
+# warning is suppressed, since it would otherwise stop the constraint check.
+proc kit_read_corner_libs {corners macro_libs} {
+  suppress_message STA 1122
+  define_corners {*}[dict keys $corners]
+  dict for {scene corner} $corners {
+    kit_read_libs $corner $macro_libs $scene
   }
 }
 

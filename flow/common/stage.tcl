@@ -8,10 +8,11 @@
 
 # Settings that only the layout tool in use understands stand in a file of
 # its own, named by FLOW_HOOK, which each stage sources once the design and
-# constraints are read.
-proc source_flow_hook {} {
-  if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
-    uplevel #0 [list source $::env(FLOW_HOOK)]
+# constraints are read. Steps that only that tool offers stand in files
+# named by other variables, which a stage sources at that step.
+proc source_flow_hook {{variable FLOW_HOOK}} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    uplevel #0 [list source $::env($variable)]
   }
 }
 
@@ -229,7 +230,8 @@ proc check_vt_mix {file slvt_max_pct} {
   set counts [dict create R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match {*WELLTAP*} [$master getType]]} {
+    if {[$master isBlock] || [string match {*WELLTAP*} [$master getType]]
+        || [string match {*SPACER*} [$master getType]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -247,4 +249,72 @@ proc check_vt_mix {file slvt_max_pct} {
   if {$share > $slvt_max_pct} {
     error [format "cells: SLVT share %.1f%% exceeds %.1f%%" $share $slvt_max_pct]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# The router's report lists one 'violation type' line per marker. A missing
+# report counts as a failure, since the route may not have run.
+proc check_route_clean {report} {
+  if {![file exists $report]} {
+    error "routing: no violation report $report"
+  }
+  set count 0
+  set in [open $report r]
+  while {[gets $in line] >= 0} {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  if {$count > 0} {
+    error "routing: $count violations (see $report)"
+  }
+  puts "routing: no violations in $report"
+}
+
+# Every site of every row must be covered by a cell, because the DRC deck
+# reads an empty site as a break in the implant and well layers.
+proc check_rows_filled {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set open_rows 0
+  set first ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covered [$box xMin]
+    set gap 0
+    if {[dict exists $spans [$box yMin]]} {
+      foreach span [lsort -integer -index 0 [dict get $spans [$box yMin]]] {
+        lassign $span x0 x1
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} {
+          continue
+        }
+        if {$x0 > $covered} {
+          set gap 1
+        }
+        set covered [expr {max($covered, $x1)}]
+      }
+    }
+    if {$gap || $covered < [$box xMax]} {
+      incr open_rows
+      if {$first eq ""} {
+        set first [$row getName]
+      }
+    }
+  }
+  if {$open_rows > 0} {
+    error "fill: $open_rows rows have empty sites, the first $first"
+  }
+  puts "fill: every site of [llength [$block getRows]] rows is covered"
 }

@@ -47,14 +47,16 @@ if {[llength $east_macros] != 2 || [llength $west_macros] != 1} {
   error "floorplan: expected two register files matching $macro_east and one matching $macro_west"
 }
 
+# Origins stay on a 2.16 um grid, common to the 0.27 um rows and the
+# 0.048 um M4 tracks, so that the register files' M4 pins lie on tracks.
+# The router finds no access to a pin between tracks.
 set dbu        [[ord::get_db_block] getDefUnits]
-set row_height 0.270
+set macro_grid 2.160
 set column_height 0.0
 foreach inst $east_macros {
   set column_height [expr {$column_height + double([[$inst getMaster] getHeight]) / $dbu}]
 }
-set rows [expr {round(($die_height - $column_height) / 2.0 / $row_height)}]
-set y [expr {$rows * $row_height}]
+set y [expr {round(($die_height - $column_height) / 2.0 / $macro_grid) * $macro_grid}]
 foreach inst $east_macros {
   set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
@@ -65,8 +67,8 @@ foreach inst $east_macros {
 
 set inst   [lindex $west_macros 0]
 set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-set rows   [expr {round(($die_height - $height) / 2.0 / $row_height)}]
-place_macro -macro_name [$inst getName] -location [list 0 [expr {$rows * $row_height}]] \
+set y      [expr {round(($die_height - $height) / 2.0 / $macro_grid) * $macro_grid}]
+place_macro -macro_name [$inst getName] -location [list 0 $y] \
   -orientation [dict get $macro_orients $macro_west] -exact
 
 foreach inst [concat $east_macros $west_macros] {
@@ -104,10 +106,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The register file supplies are M4 bars across the whole macro. M5 straps
-# of the core grid cross them and take vias.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The register file supplies are M4 bars across the whole macro. Each macro
+# draws 5 mW through them, which one core M5 strap fed with a drop just over
+# the 1% share. The macro grid lays its own M5 straps at a fifth of the core
+# pitch, and has no halo, so that the core straps reach the macro's edge.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+  -pitch 1.080 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

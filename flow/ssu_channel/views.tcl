@@ -23,7 +23,7 @@ if {$view ne "abstract" && ![dict exists $corners $view]} {
 # Layers M1 to M6 are closed over the whole partition, which leaves M7 free
 # for the top's vertical drops.
 if {$view eq "abstract"} {
-  read_db $design_dir/place/$design.odb
+  read_db $design_dir/route/$design.odb
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   exit
 }
@@ -35,10 +35,10 @@ if {$view eq "abstract"} {
 # One corner per session, and constraints without port drivers, so that the
 # driving cell's delay is not counted into every arc of the view.
 kit_read_libs [dict get $corners $view] $macro_libs
-read_db $design_dir/place/$design.odb
+read_db $design_dir/route/$design.odb
 set ::env(SSU_SDC_MODE) views
+set ::clock_tree_built 1
 read_sdc_checked $sdc_file
-kit_set_wire_rc
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
