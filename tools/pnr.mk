@@ -6,8 +6,11 @@ LAYPNR      ?= laypnr
 PNR_THREADS ?= 4
 
 # laypnr reads OpenROAD's Tcl. Its own settings, which OpenROAD lacks, stand
-# in the hook file, which every stage sources once the design is read.
+# in the hook file, which every stage sources once the design is read. Its
+# repair on extracted wires stands in a second hook, which the route stage
+# sources after detailed routing.
 export FLOW_HOOK ?= $(CURDIR)/tools/pnr_hook.tcl
+export ROUTED_REPAIR_HOOK ?= $(CURDIR)/tools/pnr_routed_repair.tcl
 
 # One stage: script, log and exit status. The log tail is shown on failure.
 # $(1) script, $(2) log file, $(3) environment settings for the stage
@@ -15,6 +18,31 @@ define run_stage
 	mkdir -p $(dir $(2))
 	$(3) $(LAYPNR) -threads $(PNR_THREADS) -no_init -exit $(1) > $(2) 2>&1 \
 	  || { tail -40 $(2); exit 1; }
+endef
+
+# GDS of a routed DEF, the kit's cell layouts merged in KLayout. The register
+# files have no layout and stay empty cells.
+# $(1) DEF, $(2) GDS, $(3) macro LEFs
+ASAP7_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS  = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define stream_gds
+	klayout -zz -rd def_file=$(1) -rd gds_file=$(2) -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(ASAP7_LEFS) $(3)" -rd cell_gds="$(ASAP7_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/common/stream_gds.py > $(basename $(2))_gds.log 2>&1 \
+	  || { tail -20 $(basename $(2))_gds.log; exit 1; }
+	grep '^stream_gds' $(basename $(2))_gds.log
+endef
+
+# Picture of a routed DEF, about 600 pixels wide. $(1) DEF, $(2) PNG, $(3) macro LEFs
+define layout_image
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_FILE=$(2) IMAGE_WIDTH=600 IMAGE_LEFS="$(3)" \
+	  openroad -no_init -exit flow/common/layout_image.tcl > $(basename $(1))_image.log 2>&1 \
+	  || { tail -20 $(basename $(1))_image.log; exit 1; }
+	test -s $(2)
 endef
 
 # Floorplan check of one layout. $(1) level, $(2) stage, $(3) layout, $(4) log
@@ -35,11 +63,17 @@ CHANNEL_SDC     ?= constraints/ssu_channel.sdc
 CHANNEL_COMMON  := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl \
                    flow/ssu_channel/settings.tcl $(FLOW_HOOK)
 CHANNEL_CORNERS := slow typical fast
+CHANNEL_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl \
+                   flow/ssu_channel/settings.tcl $(FLOW_HOOK)
 
-.PHONY: floorplan-channel place-channel views-channel
+.PHONY: floorplan-channel place-channel cts-channel route-channel final-channel views-channel
 
 floorplan-channel: $(CHANNEL_DIR)/floorplan/ssu_channel.odb
 place-channel:     $(CHANNEL_DIR)/place/ssu_channel.odb
+cts-channel:       $(CHANNEL_DIR)/cts/ssu_channel.odb
+route-channel:     $(CHANNEL_DIR)/route/ssu_channel.odb
+final-channel:     $(CHANNEL_DIR)/final/ssu_channel.def $(CHANNEL_DIR)/final/ssu_channel.gds \
+                   doc/images/ssu_channel.png
 views-channel:     $(CHANNEL_DIR)/views/ssu_channel.lef \
                    $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_DIR)/views/ssu_channel_$(corner).lib)
 
@@ -52,13 +86,28 @@ $(CHANNEL_DIR)/place/ssu_channel.odb: flow/ssu_channel/place.tcl $(CHANNEL_DIR)/
 	$(call run_stage,$<,$(CHANNEL_DIR)/place/place.log,SDC=$(CHANNEL_SDC))
 	$(call check_floorplan,ssu_channel,place,$@,$(CHANNEL_DIR)/place/check.log)
 
-$(CHANNEL_DIR)/views/ssu_channel.lef: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/place/ssu_channel.odb
+$(CHANNEL_DIR)/cts/ssu_channel.odb: flow/ssu_channel/cts.tcl $(CHANNEL_LATE) $(CHANNEL_DIR)/place/ssu_channel.odb
+	$(call run_stage,$<,$(CHANNEL_DIR)/cts/cts.log,SDC=$(CHANNEL_SDC))
+
+$(CHANNEL_DIR)/route/ssu_channel.odb: flow/ssu_channel/route.tcl $(ROUTED_REPAIR_HOOK) $(CHANNEL_DIR)/cts/ssu_channel.odb
+	$(call run_stage,$<,$(CHANNEL_DIR)/route/route.log,SDC=$(CHANNEL_SDC))
+
+$(CHANNEL_DIR)/final/ssu_channel.def: flow/ssu_channel/final.tcl $(CHANNEL_DIR)/route/ssu_channel.odb
+	$(call run_stage,$<,$(CHANNEL_DIR)/final/final.log,SDC=$(CHANNEL_SDC))
+
+$(CHANNEL_DIR)/final/ssu_channel.gds: flow/common/stream_gds.py $(CHANNEL_DIR)/final/ssu_channel.def
+	$(call stream_gds,$(CHANNEL_DIR)/final/ssu_channel.def,$@,$(ASAP7_DIR)/lef/fakeregfile_128x64.lef)
+
+doc/images/ssu_channel.png: flow/common/layout_image.tcl $(CHANNEL_DIR)/final/ssu_channel.def
+	$(call layout_image,$(CHANNEL_DIR)/final/ssu_channel.def,$@,$(ASAP7_DIR)/lef/fakeregfile_128x64.lef)
+
+$(CHANNEL_DIR)/views/ssu_channel.lef: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/route/ssu_channel.odb
 	$(call run_stage,$<,$(CHANNEL_DIR)/views/abstract.log,VIEW=abstract)
 
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners loaded gives every view the slow corner's
 # clock-to-output times.
-$(CHANNEL_DIR)/views/ssu_channel_%.lib: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/place/ssu_channel.odb
+$(CHANNEL_DIR)/views/ssu_channel_%.lib: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/route/ssu_channel.odb
 	$(call run_stage,$<,$(CHANNEL_DIR)/views/$*.log,VIEW=$* SDC=$(CHANNEL_SDC))
 
 # ----------------------------------------------------------------------------
@@ -70,11 +119,18 @@ TOP_NETLIST ?= $(TOP_DIR)/synth/ssu_top.v
 TOP_SDC     ?= constraints/ssu_top.sdc
 TOP_COMMON  := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl \
                flow/ssu_top/settings.tcl $(FLOW_HOOK)
+TOP_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl \
+               flow/ssu_top/settings.tcl $(FLOW_HOOK)
+TOP_VIEWS   := $(CHANNEL_DIR)/views/ssu_channel_slow.lib $(CHANNEL_DIR)/views/ssu_channel_fast.lib
+TOP_LEFS    := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CHANNEL_DIR)/views/ssu_channel.lef)
 
-.PHONY: floorplan-top place-top
+.PHONY: floorplan-top place-top cts-top route-top final-top
 
 floorplan-top: $(TOP_DIR)/floorplan/ssu_top.odb
 place-top:     $(TOP_DIR)/place/ssu_top.odb
+cts-top:       $(TOP_DIR)/cts/ssu_top.odb
+route-top:     $(TOP_DIR)/route/ssu_top.odb
+final-top:     $(TOP_DIR)/final/ssu_top.def $(TOP_DIR)/final/ssu_top.gds doc/images/ssu_top.png
 
 $(TOP_DIR)/floorplan/ssu_top.odb: flow/ssu_top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) \
                                   $(TOP_SDC) $(CHANNEL_DIR)/views/ssu_channel.lef \
@@ -85,6 +141,42 @@ $(TOP_DIR)/floorplan/ssu_top.odb: flow/ssu_top/floorplan.tcl $(TOP_COMMON) $(TOP
 $(TOP_DIR)/place/ssu_top.odb: flow/ssu_top/place.tcl $(TOP_DIR)/floorplan/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/place/place.log,SDC=$(TOP_SDC))
 	$(call check_floorplan,ssu_top,place,$@,$(TOP_DIR)/place/check.log)
+
+$(TOP_DIR)/cts/ssu_top.odb: flow/ssu_top/cts.tcl flow/ssu_top/clocks.tcl flow/ssu_top/checks.tcl \
+                            $(TOP_LATE) $(TOP_VIEWS) $(TOP_DIR)/place/ssu_top.odb
+	$(call run_stage,$<,$(TOP_DIR)/cts/cts.log,SDC=$(TOP_SDC))
+
+$(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(TOP_DIR)/cts/ssu_top.odb
+	$(call run_stage,$<,$(TOP_DIR)/route/route.log,SDC=$(TOP_SDC))
+
+$(TOP_DIR)/final/ssu_top.def: flow/ssu_top/final.tcl flow/ssu_top/clocks.tcl flow/ssu_top/checks.tcl \
+                              $(TOP_DIR)/route/ssu_top.odb
+	$(call run_stage,$<,$(TOP_DIR)/final/final.log,SDC=$(TOP_SDC))
+
+# The top alone, with the partitions as empty cells, and then the assembled
+# layout with the partition's own GDS in each of them
+$(TOP_DIR)/final/ssu_top_blackbox.gds: flow/common/stream_gds.py $(TOP_DIR)/final/ssu_top.def
+	klayout -zz -rd def_file=$(TOP_DIR)/final/ssu_top.def -rd gds_file=$@ \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lef_files="$(ASAP7_LEFS) $(TOP_LEFS)" \
+	  -rd cell_gds="$(ASAP7_GDS)" -rd allow_empty='fake.*|ssu_channel' \
+	  -r flow/common/stream_gds.py > $(basename $@)_gds.log 2>&1 \
+	  || { tail -20 $(basename $@)_gds.log; exit 1; }
+	grep '^stream_gds' $(basename $@)_gds.log
+
+$(TOP_DIR)/final/ssu_top.gds: flow/ssu_top/merge_gds.py $(TOP_DIR)/final/ssu_top_blackbox.gds \
+                              $(CHANNEL_DIR)/final/ssu_channel.gds
+	klayout -zz -rd top_gds=$(TOP_DIR)/final/ssu_top_blackbox.gds \
+	  -rd block_gds=$(CHANNEL_DIR)/final/ssu_channel.gds -rd block=ssu_channel -rd gds_file=$@ \
+	  -r flow/ssu_top/merge_gds.py > $(basename $@)_merge.log 2>&1 \
+	  || { tail -20 $(basename $@)_merge.log; exit 1; }
+	grep '^merge_gds' $(basename $@)_merge.log
+
+doc/images/ssu_top.png: flow/common/layout_image.tcl $(TOP_DIR)/final/ssu_top.def
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_DIR)/final/ssu_top.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	  IMAGE_LEFS="$(TOP_LEFS)" openroad -no_init -exit flow/common/layout_image.tcl \
+	  > $(TOP_DIR)/final/ssu_top_image.log 2>&1 || { tail -20 $(TOP_DIR)/final/ssu_top_image.log; exit 1; }
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # Floorplan check cases
