@@ -168,9 +168,9 @@ set_output_delay {*}$reg_clk_outside -max 4000 $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
 # Test pins and scan chains. Chain 19 holds the reg_clk registers. The chains
-# carry data only in shift mode, so in the other modes their ports get the
-# whole cycle, which keeps the chain ends of partitions 0 and 1, far from the
-# test pins, from binding the functional placement.
+# carry data only in shift mode, so in the other modes their ports get a tenth
+# of the period outside, which keeps the chain ends of partitions 0 and 1, far
+# from the test pins, from binding the functional placement.
 if {$mode eq "shift"} {
   set clk_test_budget     [expr {0.3 * $clk_period}]
   set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
@@ -179,8 +179,8 @@ if {$mode eq "shift"} {
 } else {
   set clk_test_budget     [expr {0.3 * $clk_period}]
   set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
-  set chain_budget        0
-  set reg_chain_budget    0
+  set chain_budget        [expr {0.1 * $clk_period}]
+  set reg_chain_budget    [expr {0.1 * $reg_clk_period}]
 }
 
 set clk_scan_inputs  {}

@@ -77,11 +77,60 @@ reason = "test mode bypasses the reset synchronizers, so the pins act directly a
 # ----------------------------------------------------------------------------
 
 # The locked limits give test ports a budget in shift mode only. The same
-# 30% holds for them in func mode, where the scan chains are still timed.
+# 30% holds for the test enables in func mode. The chain ports carry no data
+# outside shift mode, so there they get a tenth of the period outside.
 [[timing.port]]
-name       = ["test_mode", "scan_en", "scan_in", "scan_out"]
+name       = ["test_mode", "scan_en"]
 modes      = ["func"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
+
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# Each rail is fed from base-die bumps on a 50 um grid, one point a bump on
+# the M9 strap under it, VDD and VSS bumps offset by half a pitch. The
+# points follow the straps of flow/ssu_top/settings.tcl (M9 and M8 every
+# 25 um, VDD 8.2 um and VSS 5.0 um from the origin) and leave out the notch.
+
+[power]
+sources.VDD = [
+  ["M9", 8.2, 33.2], ["M9", 58.2, 33.2], ["M9", 108.2, 33.2], ["M9", 158.2, 33.2], ["M9", 208.2, 33.2],
+  ["M9", 258.2, 33.2], ["M9", 308.2, 33.2], ["M9", 358.2, 33.2], ["M9", 408.2, 33.2], ["M9", 458.2, 33.2],
+  ["M9", 508.2, 33.2], ["M9", 558.2, 33.2], ["M9", 608.2, 33.2], ["M9", 658.2, 33.2], ["M9", 708.2, 33.2],
+  ["M9", 8.2, 83.2], ["M9", 58.2, 83.2], ["M9", 108.2, 83.2], ["M9", 158.2, 83.2], ["M9", 208.2, 83.2],
+  ["M9", 258.2, 83.2], ["M9", 308.2, 83.2], ["M9", 358.2, 83.2], ["M9", 408.2, 83.2], ["M9", 458.2, 83.2],
+  ["M9", 508.2, 83.2], ["M9", 558.2, 83.2], ["M9", 608.2, 83.2], ["M9", 658.2, 83.2], ["M9", 708.2, 83.2],
+  ["M9", 8.2, 133.2], ["M9", 58.2, 133.2], ["M9", 108.2, 133.2], ["M9", 158.2, 133.2], ["M9", 208.2, 133.2],
+  ["M9", 258.2, 133.2], ["M9", 308.2, 133.2], ["M9", 358.2, 133.2], ["M9", 408.2, 133.2], ["M9", 458.2, 133.2],
+  ["M9", 508.2, 133.2], ["M9", 558.2, 133.2], ["M9", 608.2, 133.2], ["M9", 658.2, 133.2], ["M9", 708.2, 133.2],
+  ["M9", 8.2, 183.2], ["M9", 58.2, 183.2], ["M9", 108.2, 183.2], ["M9", 158.2, 183.2], ["M9", 208.2, 183.2],
+  ["M9", 258.2, 183.2], ["M9", 308.2, 183.2], ["M9", 358.2, 183.2], ["M9", 408.2, 183.2], ["M9", 458.2, 183.2],
+  ["M9", 8.2, 233.2], ["M9", 58.2, 233.2], ["M9", 108.2, 233.2], ["M9", 158.2, 233.2], ["M9", 208.2, 233.2],
+  ["M9", 258.2, 233.2], ["M9", 308.2, 233.2], ["M9", 358.2, 233.2], ["M9", 408.2, 233.2], ["M9", 458.2, 233.2],
+]
+sources.VSS = [
+  ["M9", 30.0, 55.0], ["M9", 80.0, 55.0], ["M9", 130.0, 55.0], ["M9", 180.0, 55.0], ["M9", 230.0, 55.0],
+  ["M9", 280.0, 55.0], ["M9", 330.0, 55.0], ["M9", 380.0, 55.0], ["M9", 430.0, 55.0], ["M9", 480.0, 55.0],
+  ["M9", 530.0, 55.0], ["M9", 580.0, 55.0], ["M9", 630.0, 55.0], ["M9", 680.0, 55.0], ["M9", 30.0, 105.0],
+  ["M9", 80.0, 105.0], ["M9", 130.0, 105.0], ["M9", 180.0, 105.0], ["M9", 230.0, 105.0], ["M9", 280.0, 105.0],
+  ["M9", 330.0, 105.0], ["M9", 380.0, 105.0], ["M9", 430.0, 105.0], ["M9", 480.0, 105.0], ["M9", 530.0, 105.0],
+  ["M9", 580.0, 105.0], ["M9", 630.0, 105.0], ["M9", 680.0, 105.0], ["M9", 30.0, 155.0], ["M9", 80.0, 155.0],
+  ["M9", 130.0, 155.0], ["M9", 180.0, 155.0], ["M9", 230.0, 155.0], ["M9", 280.0, 155.0], ["M9", 330.0, 155.0],
+  ["M9", 380.0, 155.0], ["M9", 430.0, 155.0], ["M9", 480.0, 155.0], ["M9", 30.0, 205.0], ["M9", 80.0, 205.0],
+  ["M9", 130.0, 205.0], ["M9", 180.0, 205.0], ["M9", 230.0, 205.0], ["M9", 280.0, 205.0], ["M9", 330.0, 205.0],
+  ["M9", 380.0, 205.0], ["M9", 430.0, 205.0], ["M9", 480.0, 205.0], ["M9", 30.0, 255.0], ["M9", 80.0, 255.0],
+  ["M9", 130.0, 255.0], ["M9", 180.0, 255.0], ["M9", 230.0, 255.0], ["M9", 280.0, 255.0], ["M9", 330.0, 255.0],
+  ["M9", 380.0, 255.0], ["M9", 430.0, 255.0], ["M9", 480.0, 255.0],
+]
