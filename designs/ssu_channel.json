@@ -49,10 +49,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=collisions +seed=1",
-      "+test=collisions +seed=2",
+      "+test=scheduling +seed=1",
       "+test=streams +seed=1",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=credits +seed=1",
       "+test=stall +seed=1",
       "+test=badaddr +seed=1",
       "+test=registers +seed=1",

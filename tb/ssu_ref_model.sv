@@ -15,6 +15,9 @@ package ssu_ref_pkg;
   localparam int BANKS          = 16;
   localparam int BUFFER_ENTRIES = 12;
   localparam int HASH_BITS      = 7;
+  localparam int WINDOW_DEPTH   = 24;
+  localparam int QUEUE_DEPTH    = 16;
+  localparam int HELD_LINES     = 6;
 
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_CTRL         = 16'h0004;
@@ -39,6 +42,21 @@ package ssu_ref_pkg;
     logic [5:0]  column;
     logic [1:0]  slot;
   } decode_t;
+
+  typedef struct {
+    logic [3:0]  bank;
+    logic [15:0] row;
+    logic [5:0]  column;
+    logic [1:0]  slot;
+    logic [7:0]  be;
+    logic [63:0] data;
+  } held_element_t;
+
+  typedef struct {
+    logic [39:0]  command;
+    logic [31:0]  mask;
+    logic [255:0] data;
+  } line_write_t;
 
   typedef struct {
     int          port;
@@ -107,6 +125,75 @@ package ssu_ref_pkg;
   function automatic string line_name(logic [28:0] key);
     return $sformatf("channel %0d bank %0d row 0x%04h column %0d",
                      key[28:26], key[25:22], key[21:6], key[5:0]);
+  endfunction
+
+  // ==========================================================================
+  // Selection order of a held window
+  // ==========================================================================
+
+  // Writes formed from the elements of one bank that all stand in the window
+  // before the first selection, oldest first. The order within a bank does not
+  // depend on other banks unless the starvation limit forces a selection, so a
+  // caller with several banks in the window passes each bank with a limit of 0.
+  function automatic void select_order(input held_element_t elements[$], input int limit,
+                                       inout bit row_open, inout logic [15:0] open_row,
+                                       output line_write_t writes[$]);
+    held_element_t remaining[$];
+    held_element_t kept[$];
+    held_element_t chosen;
+    line_write_t   write;
+    int            pick;
+    int            passed;
+    bit            oldest_taken;
+
+    remaining = elements;
+    writes.delete();
+    passed = 0;
+    while (remaining.size() > 0) begin
+
+      // Qualify and select
+      pick = -1;
+      if (limit != 0 && passed >= limit) begin
+        pick = 0;
+      end else begin
+        if (row_open) begin
+          foreach (remaining[i]) begin
+            if (pick < 0 && remaining[i].row == open_row) pick = i;
+          end
+        end
+        if (pick < 0) pick = 0;
+      end
+      chosen = remaining[pick];
+
+      // Gather and merge, youngest byte last
+      write.command = {14'b0, chosen.column, chosen.row, chosen.bank};
+      write.mask    = '0;
+      write.data    = '0;
+      oldest_taken  = 0;
+      kept.delete();
+      foreach (remaining[i]) begin
+        if (remaining[i].bank == chosen.bank && remaining[i].row == chosen.row &&
+            remaining[i].column == chosen.column) begin
+          if (i == 0) oldest_taken = 1;
+          for (int b = 0; b < 8; b++) begin
+            if (remaining[i].be[b]) begin
+              write.mask[8 * remaining[i].slot + b]           = 1'b1;
+              write.data[64 * remaining[i].slot + 8 * b +: 8] = remaining[i].data[8 * b +: 8];
+            end
+          end
+        end else begin
+          kept.push_back(remaining[i]);
+        end
+      end
+      remaining = kept;
+      if (write.mask != '0) writes.push_back(write);
+
+      // Window update
+      row_open = 1;
+      open_row = chosen.row;
+      if (oldest_taken) passed = 0;
+      else if (passed < 255) passed++;
+    end
   endfunction
 
   // ==========================================================================

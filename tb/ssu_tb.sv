@@ -29,7 +29,8 @@ module ssu_tb;
   typedef enum int {
     READY_ALWAYS,
     READY_NEVER,
-    READY_RANDOM
+    READY_RANDOM,
+    READY_COUNT
   } ready_t;
 
   typedef struct {
@@ -247,6 +248,14 @@ module ssu_tb;
   longint      valid_rise_cycle  [CHANNELS];
   bit          valid_seen        [CHANNELS];
   bit          egress_quiet      = 1;
+  int          ready_budget      [CHANNELS];
+
+  // Directed writes and the open rows they leave
+  bit          order_checked  [CHANNELS][BANKS];
+  line_write_t order_expected [CHANNELS][BANKS][$];
+  longint      order_matched  = 0;
+  bit          row_open       [CHANNELS][BANKS];
+  logic [15:0] open_row       [CHANNELS][BANKS];
 
   // Reset bookkeeping
   int          rst_low_edges       = 0;
@@ -286,6 +295,12 @@ module ssu_tb;
   // sixth edge.
   function automatic int reset_edges();
     return (rst_n === 1'b1) ? 0 : rst_low_edges + 1;
+  endfunction
+
+  // In test mode every register sees rst_n directly, so the outputs are reset
+  // from the second edge that samples it low.
+  function automatic bit reset_reached(int edges, int func_edges);
+    return (test_mode === 1'b1) ? edges >= 2 : edges >= func_edges;
   endfunction
 
   function automatic void note_rst_fall();
@@ -410,7 +425,7 @@ module ssu_tb;
         if ($isunknown(ing_credit[gp])) begin
           report_error($sformatf("port %0d: ingp_credit is unknown", gp));
         end else if (ing_credit[gp]) begin
-          if (edges >= 5) begin
+          if (reset_reached(edges, 5)) begin
             report_error($sformatf("port %0d: credit while the clk domain is in reset", gp));
           end else if (edges == 0) begin
             credits_seen[gp]++;
@@ -510,7 +525,7 @@ module ssu_tb;
         if ($isunknown(eg_valid[gc])) begin
           report_error($sformatf("egress %0d: valid is unknown", gc));
         end else begin
-          if (eg_valid[gc] && (edges >= 6 || (edges == 0 && egress_quiet))) begin
+          if (eg_valid[gc] && (reset_reached(edges, 6) || (edges == 0 && egress_quiet))) begin
             report_error($sformatf("egress %0d: valid during or after rst_n before any element",
                                    gc));
           end
@@ -528,6 +543,8 @@ module ssu_tb;
           end
           if (eg_valid[gc] && eg_ready[gc]) begin
             model.egress(gc, eg_data[gc], eg_mask[gc], eg_cmd[gc]);
+            check_order(gc, eg_data[gc], eg_mask[gc], eg_cmd[gc]);
+            if (ready_budget[gc] > 0) ready_budget[gc]--;
           end
           stalled      = eg_valid[gc] && !eg_ready[gc] && edges == 0;
           valid_before = eg_valid[gc];
@@ -541,6 +558,7 @@ module ssu_tb;
       case (ready_mode[gc])
         READY_ALWAYS: eg_ready[gc] <= 1'b1;
         READY_NEVER:  eg_ready[gc] <= 1'b0;
+        READY_COUNT:  eg_ready[gc] <= (ready_budget[gc] > 0);
         default:      eg_ready[gc] <= ($urandom_range(99) < ready_percent[gc]);
       endcase
 
@@ -558,6 +576,37 @@ module ssu_tb;
       end
     end
   end
+
+  // Directed writes must match the expected list of their bank exactly
+  function automatic void check_order(int channel, logic [255:0] data, logic [31:0] mask,
+                                      logic [39:0] command);
+    line_write_t  expected;
+    logic [255:0] lanes;
+    int           bank;
+
+    if ($isunknown(command[3:0])) return;
+    bank = command[3:0];
+    if (!order_checked[channel][bank]) return;
+    if (order_expected[channel][bank].size() == 0) begin
+      report_error($sformatf("egress %0d: write %h to bank %0d after its expected writes",
+                             channel, command, bank));
+      return;
+    end
+
+    expected = order_expected[channel][bank].pop_front();
+    foreach (mask[k]) lanes[8*k +: 8] = {8{expected.mask[k]}};
+    if (command !== expected.command) begin
+      report_error($sformatf("egress %0d: bank %0d wrote row 0x%04h column %0d, expected row 0x%04h column %0d",
+                             channel, bank, command[19:4], command[25:20],
+                             expected.command[19:4], expected.command[25:20]));
+    end else if (mask !== expected.mask || (data & lanes) !== (expected.data & lanes)) begin
+      report_error($sformatf("egress %0d: bank %0d row 0x%04h column %0d merged mask %h data %h, expected mask %h data %h",
+                             channel, bank, command[19:4], command[25:20], mask, data,
+                             expected.mask, expected.data & lanes));
+    end else begin
+      order_matched++;
+    end
+  endfunction
 
   // ==========================================================================
   // Register port
@@ -881,7 +930,7 @@ module ssu_tb;
   endtask
 
   // Wait for an idle subsystem
-  task automatic drain(string phase);
+  task automatic drain(string phase, int quiet_needed = 64);
     int  quiet;
     int  waited;
     bit  idle;
@@ -892,7 +941,7 @@ module ssu_tb;
     notice_follow  = 0;
     quiet  = 0;
     waited = 0;
-    while (quiet < 64 && waited < 20000) begin
+    while (quiet < quiet_needed && waited < 20000) begin
       @(posedge clk);
       waited++;
       idle = queues_empty();
@@ -904,7 +953,7 @@ module ssu_tb;
       end
       quiet = idle ? quiet + 1 : 0;
     end
-    if (quiet < 64) begin
+    if (quiet < quiet_needed) begin
       report_error($sformatf("%s: traffic did not drain in %0d cycles", phase, waited));
       foreach (credits_ready[p]) begin
         $display("  port %0d holds %0d credits", p, host_held(p));
@@ -1409,6 +1458,800 @@ module ssu_tb;
   endtask
 
   // ==========================================================================
+  // Held windows
+  // ==========================================================================
+
+  localparam logic [15:0] FILLER_ROW    = 16'hFFFF;
+  localparam int          MERGE_ROUNDS  = 48;
+  localparam int          SLOT_GROUP    = 6;
+
+  typedef held_element_t element_list_t [$];
+
+  // Loop bounds of the directed tests are variables, because the simulator
+  // unrolls loops with constant bounds and inlines the calls in them, and the
+  // bench then compiles for many minutes.
+  int channel_count = CHANNELS;
+  int bank_count    = BANKS;
+  int port_count    = PORTS;
+  int window_count  = WINDOW_DEPTH;
+  int round_count   = 6;
+  int hold_count    = 6;
+  int probe_extra   = 1;
+
+  function automatic void close_all_rows();
+    for (int c = 0; c < channel_count; c++) begin
+      for (int b = 0; b < bank_count; b++) row_open[c][b] = 0;
+    end
+  endfunction
+
+  function automatic logic [15:0] fresh_row(int channel, int bank);
+    logic [15:0] row;
+
+    do row = 16'($urandom);
+    while (row == FILLER_ROW || (row_open[channel][bank] && row == open_row[channel][bank]));
+    return row;
+  endfunction
+
+  function automatic logic [15:0] near_row(logic [15:0] row);
+    return row ^ (16'h1 << $urandom_range(15));
+  endfunction
+
+  function automatic logic [5:0] near_column(logic [5:0] column);
+    return column ^ (6'h1 << $urandom_range(5));
+  endfunction
+
+  function automatic held_element_t held(int bank, logic [15:0] row, logic [5:0] column);
+    held_element_t element;
+
+    element.bank   = 4'(bank);
+    element.row    = row;
+    element.column = column;
+    element.slot   = 2'($urandom_range(3));
+    element.be     = 8'($urandom_range(255, 1));
+    element.data   = {$urandom, $urandom};
+    return element;
+  endfunction
+
+  // Every element of one channel goes through one port, so that the order of
+  // each bank at the partition is the order of the list.
+  function automatic void send_held(int channel, held_element_t element, int port = -1);
+    if (port < 0) port = channel % PORTS;
+    directed[port].push_back(stimulus(
+      encode(channel, element.bank, element.row, element.column, element.slot, model.masks),
+      element.data, element.be));
+  endfunction
+
+  function automatic void send_list(int channel, held_element_t elements[$]);
+    foreach (elements[i]) send_held(channel, elements[i]);
+  endfunction
+
+  // Random merge of per-bank lists that keeps the order within each bank
+  function automatic element_list_t interleave(element_list_t lists[$]);
+    element_list_t merged;
+    int            pick;
+    int            left;
+
+    left = 0;
+    foreach (lists[i]) left += lists[i].size();
+    while (left > 0) begin
+      do pick = $urandom_range(lists.size() - 1);
+      while (lists[pick].size() == 0);
+      merged.push_back(lists[pick].pop_front());
+      left--;
+    end
+    return merged;
+  endfunction
+
+  function automatic void expect_bank(int channel, int bank, held_element_t elements[$],
+                                      int limit = 0);
+    line_write_t writes[$];
+    bit          open;
+    logic [15:0] row;
+
+    open = row_open[channel][bank];
+    row  = open_row[channel][bank];
+    select_order(elements, limit, open, row, writes);
+    row_open[channel][bank]      = open;
+    open_row[channel][bank]      = row;
+    order_checked[channel][bank] = 1;
+    foreach (writes[i]) order_expected[channel][bank].push_back(writes[i]);
+  endfunction
+
+  task automatic wait_sent(string phase);
+    int waited;
+
+    waited = 0;
+    while (!queues_empty() && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!queues_empty()) report_error($sformatf("%s: directed elements not sent", phase));
+  endtask
+
+  // Six lines fill the egress and skid registers and the four line buffers of
+  // every held egress, so that selection pauses. The lines in first count among
+  // the six, and filler lines of the filler bank make up the rest.
+  task automatic fill_pipeline(string phase, int filler_bank [CHANNELS],
+                               element_list_t first [CHANNELS]);
+    set_ready(READY_NEVER);
+    for (int c = 0; c < channel_count; c++) begin
+      send_list(c, first[c]);
+      for (int i = first[c].size(); i < HELD_LINES; i++) begin
+        send_held(c, held(filler_bank[c], FILLER_ROW, 6'(i)));
+      end
+      if (first[c].size() < HELD_LINES) begin
+        row_open[c][filler_bank[c]] = 1;
+        open_row[c][filler_bank[c]] = FILLER_ROW;
+      end
+    end
+    wait_sent(phase);
+    wait_cycles(24);
+    for (int c = 0; c < channel_count; c++) begin
+      if (eg_valid[c] !== 1'b1) report_error($sformatf("%s: egress %0d holds no write", phase, c));
+    end
+  endtask
+
+  // Exactly count writes leave each egress, so that exactly count more lines
+  // are selected before selection pauses again
+  task automatic release_count(string phase, int count);
+    int waited;
+    bit done;
+
+    if (count == 0) return;
+    for (int c = 0; c < channel_count; c++) begin
+      ready_budget[c] = count;
+      ready_mode[c]   = READY_COUNT;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1;
+      for (int c = 0; c < channel_count; c++) if (ready_budget[c] > 0) done = 0;
+    end while (!done && waited < 2000);
+    if (!done) report_error($sformatf("%s: held writes did not leave", phase));
+    set_ready(READY_NEVER);
+    wait_cycles(24);
+  endtask
+
+  task automatic release_window(string phase);
+    drain(phase, 16);
+    for (int c = 0; c < channel_count; c++) begin
+      for (int b = 0; b < bank_count; b++) begin
+        if (order_checked[c][b] && order_expected[c][b].size() > 0) begin
+          report_error($sformatf("%s: egress %0d is missing %0d writes of bank %0d",
+                                 phase, c, order_expected[c][b].size(), b));
+        end
+        order_expected[c][b].delete();
+        order_checked[c][b] = 0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: selection order, starvation limit and merge
+  // ==========================================================================
+
+  // Per bank, A and C share a row and C is one column bit from A. Fresh rows,
+  // with B one row bit away, give A, C, B through the same-row update. In the
+  // later rounds A and C take the bank's open row and B arrives first, with
+  // the complement of that row and then one row bit away. The order is again
+  // A, C, B, now through the hit bits set at load, and a notice that closes
+  // the row gives B, A, C.
+  task automatic order_rounds();
+    int            banks  [CHANNELS][BANKS];
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t lists  [$];
+    element_list_t one;
+    held_element_t a;
+    held_element_t b;
+    held_element_t c;
+    logic [15:0]   row;
+    int            noticed [CHANNELS][$];
+    int            half;
+    int            kind;
+    int            bank;
+    notice_t       notice;
+
+    for (int ch = 0; ch < channel_count; ch++) begin
+      for (int i = 0; i < bank_count; i++) banks[ch][i] = i;
+      banks[ch].shuffle();
+    end
+
+    for (int round = 0; round < round_count; round++) begin
+      half = round % 2;
+      kind = round / 2;
+      for (int ch = 0; ch < channel_count; ch++) begin
+        filler[ch] = banks[ch][8 * (1 - half) + $urandom_range(7)];
+      end
+      fill_pipeline("order", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        lists.delete();
+        for (int i = 0; i < bank_count / 2; i++) begin
+          bank = banks[ch][8 * half + i];
+          row  = (kind > 0 && row_open[ch][bank]) ? open_row[ch][bank] : fresh_row(ch, bank);
+          a = held(bank, row, 6'($urandom_range(63)));
+          c = held(bank, row, near_column(a.column));
+          b = held(bank, (kind == 1) ? ~row : near_row(row), 6'($urandom_range(63)));
+          if (kind == 0) one = '{a, b, c};
+          else           one = '{b, a, c};
+          lists.push_back(one);
+
+          if (kind == 2 && $urandom_range(1) == 1) begin
+            row_open[ch][bank] = 0;
+            noticed[ch].push_back(bank);
+          end
+          expect_bank(ch, bank, one);
+        end
+        send_list(ch, interleave(lists));
+      end
+
+      // Notices once every element is in the window
+      wait_sent("order");
+      wait_cycles(24);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        foreach (noticed[ch][i]) begin
+          notice.due  = cycle;
+          notice.bank = 4'(noticed[ch][i]);
+          notice_plan[ch].push_back(notice);
+        end
+        noticed[ch].delete();
+      end
+      wait_cycles(24);
+      release_window($sformatf("order round %0d", round));
+    end
+  endtask
+
+  // A is selected while the pipeline fills, and B and C arrive after it, so C
+  // hits through the open row that A set. The second pass uses the complement
+  // of each bank's first row, so that every bit of every open row is seen at
+  // both values.
+  task automatic late_hit_rounds();
+    int            banks  [CHANNELS][BANKS];
+    logic [15:0]   rows   [CHANNELS][BANKS];
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t lists  [$];
+    element_list_t one;
+    held_element_t b;
+    held_element_t c;
+    int            bank;
+
+    for (int ch = 0; ch < channel_count; ch++) begin
+      for (int i = 0; i < bank_count; i++) banks[ch][i] = i;
+      banks[ch].shuffle();
+    end
+
+    for (int hold = 0; hold < hold_count; hold++) begin
+      for (int ch = 0; ch < channel_count; ch++) begin
+        first[ch].delete();
+        filler[ch] = banks[ch][(6 * (hold % 3) + 6) % BANKS];
+        for (int i = 6 * (hold % 3); i < 6 * (hold % 3) + 6 && i < bank_count; i++) begin
+          bank = banks[ch][i];
+          rows[ch][bank] = (hold < 3) ? fresh_row(ch, bank) : ~rows[ch][bank];
+          first[ch].push_back(held(bank, rows[ch][bank], 6'($urandom_range(63))));
+          one = '{first[ch][$]};
+          expect_bank(ch, bank, one);
+        end
+      end
+      fill_pipeline("late hit", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        lists.delete();
+        foreach (first[ch][i]) begin
+          bank = first[ch][i].bank;
+          c = held(bank, first[ch][i].row, near_column(first[ch][i].column));
+          b = held(bank, near_row(first[ch][i].row), 6'($urandom_range(63)));
+          one = '{b, c};
+          lists.push_back(one);
+          expect_bank(ch, bank, one);
+        end
+        send_list(ch, interleave(lists));
+      end
+      wait_sent("late hit");
+      wait_cycles(24);
+      release_window($sformatf("late hit %0d", hold));
+    end
+  endtask
+
+  // A, then X in another row, then hits of A's row. X must be selected once
+  // the limit of selections has passed it, or after every hit with limit 0.
+  task automatic starvation_rounds();
+    logic [7:0]    limits [$] = '{8'h20, 8'h00, 8'h05, 8'h1A};
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list;
+    int            columns [64];
+    int            bank;
+    logic [15:0]   row;
+    logic [15:0]   other;
+
+    foreach (limits[round]) begin
+      reg_write(REG_STARVE_LIMIT, {24'h0, limits[round]});
+      for (int ch = 0; ch < channel_count; ch++) begin
+        filler[ch] = $urandom_range(BANKS - 1);
+      end
+      fill_pipeline("starvation", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        bank = (filler[ch] + 1 + $urandom_range(BANKS - 2)) % BANKS;
+        row  = fresh_row(ch, bank);
+        do other = fresh_row(ch, bank);
+        while (other == row);
+        for (int i = 0; i < 64; i++) columns[i] = i;
+        columns.shuffle();
+
+        list.delete();
+        list.push_back(held(bank, row, 6'(columns[0])));
+        list.push_back(held(bank, other, 6'(columns[1])));
+        for (int i = 0; i < window_count + QUEUE_DEPTH - 2; i++) begin
+          list.push_back(held(bank, row, 6'(columns[2 + i])));
+        end
+        expect_bank(ch, bank, list, limits[round]);
+        send_list(ch, list);
+      end
+      wait_sent("starvation");
+      wait_cycles(24);
+      release_window($sformatf("starvation limit %0d", limits[round]));
+    end
+    reg_write(REG_STARVE_LIMIT, 32'h0);
+  endtask
+
+  // Every entry hits its bank's open row, so selection runs in age order and
+  // each bank's writes leave in arrival order. Sixteen entries of one bank
+  // come first, then one probe of each of four other banks, then one tail of
+  // each probe bank. A selection that clears a probe's hit bit across banks
+  // lets its tail go first, since nothing of the probe's bank is selected in
+  // between to set the bit again. Blockers move the probes over the window
+  // indices.
+  task automatic hit_rounds();
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list   [CHANNELS];
+    element_list_t part;
+    int            splits [$] = '{0, 4, 8, 12, 16, 20};
+    int            picks  [$];
+    int            tails  [$];
+    int            count;
+    int            bank;
+    logic [5:0]    column;
+
+    splits.shuffle();
+    foreach (splits[round]) begin
+      count = splits[round];
+      for (int ch = 0; ch < channel_count; ch++) filler[ch] = $urandom_range(BANKS - 1);
+      fill_pipeline("hits", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        picks.delete();
+        for (int b = 0; b < bank_count; b++) begin
+          if (b != filler[ch] && row_open[ch][b]) picks.push_back(b);
+        end
+        picks.shuffle();
+        while (picks.size() > 5) void'(picks.pop_back());
+        tails = '{1, 2, 3, 4};
+        tails.shuffle();
+        list[ch].delete();
+        for (int t = 0; t < window_count; t++) begin
+          if (t < window_count - 8) bank = picks[0];
+          else if (t < window_count - 4) bank = picks[(t - window_count + 9) % picks.size()];
+          else bank = picks[tails[t - window_count + 4] % picks.size()];
+          column = 6'($urandom_range(63));
+          foreach (list[ch][i]) begin
+            if (list[ch][i].bank == bank && list[ch][i].column == column) column = near_column(column);
+          end
+          list[ch].push_back(held(bank, open_row[ch][bank], column));
+        end
+        foreach (picks[i]) begin
+          part = list[ch].find(element) with (element.bank == picks[i]);
+          expect_bank(ch, picks[i], part);
+        end
+        for (int i = 0; i < count; i++) send_held(ch, held(filler[ch], FILLER_ROW, 6'(8 + i)));
+      end
+
+      // The blockers must be older than every other entry, and the refill
+      // serves the bank queues in turn, so they go ahead on their own
+      wait_sent("hits");
+      wait_cycles(16);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int t = 0; t < window_count - count; t++) send_held(ch, list[ch][t]);
+      end
+      wait_sent("hits");
+      wait_cycles(24);
+
+      release_count("hits", count);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int t = window_count - count; t < window_count; t++) send_held(ch, list[ch][t]);
+      end
+      wait_sent("hits");
+      wait_cycles(24);
+      release_window($sformatf("hit round %0d", round));
+    end
+  endtask
+
+  // Arrival position of window entry index when the first count loads fill
+  // entries count and up, and the rest refill entries 0 to count - 1
+  function automatic int arrival_of(int index, int count);
+    return (index - count + window_count) % window_count;
+  endfunction
+
+  // Entry older loads before entry younger for these splits
+  function automatic bit split_orders(int older, int younger, int count);
+    if (older < younger) return count <= older || count > younger;
+    return count > younger && count <= older;
+  endfunction
+
+  // Every ordered pair of window entries, the older one's byte against the
+  // younger one's in the same slot and lane. Per lane of a slot group, the pair
+  // under test are the two youngest elements that enable it. Blockers move the
+  // split between old and young entries so that age and index orders differ.
+  task automatic merge_rounds();
+    bit            tested [WINDOW_DEPTH][WINDOW_DEPTH];
+    int            slot_of [WINDOW_DEPTH];
+    int            members [4];
+    int            lanes   [4];
+    int            pair_a  [4][8];
+    int            pair_b  [4][8];
+    int            pairs [$];
+    int            untested [$];
+    int            per_split [WINDOW_DEPTH + 1];
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list   [CHANNELS];
+    held_element_t element;
+    int            banks  [CHANNELS];
+    logic [15:0]   rows   [CHANNELS];
+    logic [5:0]    cols   [CHANNELS];
+    logic [7:0]    be     [WINDOW_DEPTH];
+    int            count;
+    int            best;
+    int            found;
+    int            left;
+    int            a;
+    int            b;
+    int            group;
+    int            round;
+
+    for (int i = 0; i < window_count; i++) begin
+      for (int j = 0; j < window_count; j++) begin
+        tested[i][j] = (i == j);
+        if (i != j) untested.push_back(i * window_count + j);
+      end
+    end
+    left  = window_count * (window_count - 1);
+    round = 0;
+    while (left > 0 && round < MERGE_ROUNDS) begin
+
+      // Split with the most pairs left, counted over ranges of splits
+      for (int split = 0; split <= window_count; split++) per_split[split] = 0;
+      foreach (untested[k]) begin
+        a = untested[k] / window_count;
+        b = untested[k] % window_count;
+        if (a < b) begin
+          per_split[0]++;
+          per_split[a + 1]--;
+          per_split[b + 1]++;
+        end else begin
+          per_split[b + 1]++;
+          per_split[a + 1]--;
+        end
+      end
+      best  = -1;
+      count = 0;
+      found = 0;
+      for (int split = 0; split < window_count; split++) begin
+        found += per_split[split];
+        if (found > best) begin
+          best  = found;
+          count = split;
+        end
+      end
+
+      // Slot groups and the pair of each lane
+      pairs.delete();
+      foreach (untested[k]) begin
+        a = untested[k] / window_count;
+        b = untested[k] % window_count;
+        if (split_orders(a, b, count)) begin
+          pairs.push_back(arrival_of(a, count) * window_count + arrival_of(b, count));
+        end
+      end
+      pairs.shuffle();
+      for (int t = 0; t < window_count; t++) slot_of[t] = -1;
+      for (int g = 0; g < 4; g++) begin
+        members[g] = 0;
+        lanes[g]   = 0;
+      end
+      foreach (pairs[k]) begin
+        a = pairs[k] / window_count;
+        b = pairs[k] % window_count;
+        group = -1;
+        if (slot_of[a] < 0 && slot_of[b] < 0) begin
+          for (int g = 0; g < 4; g++) begin
+            if (members[g] + 2 <= SLOT_GROUP && lanes[g] < 8 &&
+                (group < 0 || members[g] < members[group])) group = g;
+          end
+          if (group >= 0) begin
+            slot_of[a] = group;
+            slot_of[b] = group;
+            members[group] += 2;
+          end
+        end else if (slot_of[a] < 0 || slot_of[b] < 0) begin
+          group = (slot_of[a] < 0) ? slot_of[b] : slot_of[a];
+          if (members[group] < SLOT_GROUP && lanes[group] < 8) begin
+            slot_of[a] = group;
+            slot_of[b] = group;
+            members[group]++;
+          end else begin
+            group = -1;
+          end
+        end else if (slot_of[a] == slot_of[b] && lanes[slot_of[a]] < 8) begin
+          group = slot_of[a];
+        end
+        if (group >= 0 && lanes[group] < 8) begin
+          pair_a[group][lanes[group]] = a;
+          pair_b[group][lanes[group]] = b;
+          lanes[group]++;
+          tested[(a + count) % window_count][(b + count) % window_count] = 1;
+          left--;
+        end
+      end
+      for (int t = 0; t < window_count; t++) if (slot_of[t] < 0) slot_of[t] = $urandom_range(3);
+      untested = untested.find(pair) with (!tested[pair / window_count][pair % window_count]);
+
+      // Byte enables, by arrival position
+      for (int t = 0; t < window_count; t++) be[t] = 8'($urandom);
+      for (int g = 0; g < 4; g++) begin
+        for (int lane = 0; lane < lanes[g]; lane++) begin
+          a = pair_a[g][lane];
+          b = pair_b[g][lane];
+          for (int t = a + 1; t < window_count; t++) begin
+            if (slot_of[t] == g) be[t][lane] = (t == b);
+          end
+          be[a][lane] = 1'b1;
+        end
+      end
+
+      // Blockers and the older part of the line
+      for (int ch = 0; ch < channel_count; ch++) begin
+        filler[ch] = $urandom_range(BANKS - 1);
+        banks[ch]  = (filler[ch] + 1 + $urandom_range(BANKS - 2)) % BANKS;
+        rows[ch]   = fresh_row(ch, banks[ch]);
+        cols[ch]   = 6'($urandom_range(63));
+        list[ch].delete();
+        for (int t = 0; t < window_count; t++) begin
+          element      = held(banks[ch], rows[ch], cols[ch]);
+          element.slot = 2'(slot_of[t]);
+          element.be   = be[t];
+          list[ch].push_back(element);
+        end
+      end
+      fill_pipeline("merge", filler, first);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int i = 0; i < count; i++) send_held(ch, held(filler[ch], FILLER_ROW, 6'(8 + i)));
+        expect_bank(ch, banks[ch], list[ch]);
+      end
+      wait_sent("merge");
+      wait_cycles(16);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int t = 0; t < window_count - count; t++) send_held(ch, list[ch][t]);
+      end
+      wait_sent("merge");
+      wait_cycles(24);
+
+      // The younger part refills the entries that the blockers leave
+      release_count("merge", count);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int t = window_count - count; t < window_count; t++) send_held(ch, list[ch][t]);
+      end
+      wait_sent("merge");
+      wait_cycles(24);
+      release_window($sformatf("merge round %0d", round));
+      round++;
+    end
+    $display("merge: %0d of %0d ordered entry pairs tested in %0d rounds",
+             window_count * (window_count - 1) - left, window_count * (window_count - 1), round);
+    if (left > 0) report_error($sformatf("merge: %0d entry pairs left untested", left));
+  endtask
+
+  // Lines of one row whose columns follow a Gray code, so that each entry
+  // differs from the next one in a single column bit. Every bit follows every
+  // entry once over the six rounds.
+  task automatic column_rounds();
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list;
+    int            bank;
+    logic [15:0]   row;
+    logic [5:0]    base;
+    logic [5:0]    gray;
+
+    for (int round = 0; round < round_count; round++) begin
+      for (int ch = 0; ch < channel_count; ch++) filler[ch] = $urandom_range(BANKS - 1);
+      fill_pipeline("columns", filler, first);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        bank = (filler[ch] + 1 + $urandom_range(BANKS - 2)) % BANKS;
+        row  = fresh_row(ch, bank);
+        base = 6'($urandom_range(63));
+        list.delete();
+        for (int t = 0; t < window_count; t++) begin
+          gray = 6'(t ^ (t >> 1));
+          gray = 6'({gray, gray} >> (6 - round));
+          list.push_back(held(bank, row, base ^ gray));
+        end
+        expect_bank(ch, bank, list);
+        send_list(ch, list);
+      end
+      wait_sent("columns");
+      wait_cycles(24);
+      release_window($sformatf("column round %0d", round));
+    end
+  endtask
+
+  // Entries of one bank paired in a round-robin schedule, each pair in a row of
+  // its own with columns one bit apart. The younger of a pair hits once the
+  // older is selected and goes right after it. Over 23 rounds every pair of
+  // the first 23 entries meets once. An entry of another bank loads last.
+  task automatic pair_rounds();
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list;
+    element_list_t foreign;
+    logic [15:0]   rows    [WINDOW_DEPTH];
+    logic [5:0]    columns [WINDOW_DEPTH];
+    int            partner [WINDOW_DEPTH];
+    int            players;
+    int            bank;
+    int            other;
+    int            a;
+    int            b;
+
+    players = window_count - 1;
+    for (int round = 0; round < players; round++) begin
+      for (int t = 0; t < players; t++) partner[t] = -1;
+      for (int d = 1; d <= players / 2; d++) begin
+        a = (round + d) % players;
+        b = (round - d + players) % players;
+        partner[a] = b;
+        partner[b] = a;
+      end
+
+      for (int ch = 0; ch < channel_count; ch++) filler[ch] = $urandom_range(BANKS - 1);
+      fill_pipeline("pairs", filler, first);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        bank  = (filler[ch] + 1 + $urandom_range(BANKS - 2)) % BANKS;
+        other = (bank + 1 + $urandom_range(BANKS - 2)) % BANKS;
+        if (other == filler[ch]) other = (bank + BANKS - 1) % BANKS;
+        if (other == filler[ch]) other = (bank + 1) % BANKS;
+        list.delete();
+        for (int t = 0; t < players; t++) begin
+          if (partner[t] < 0 || partner[t] > t) begin
+            rows[t]    = fresh_row(ch, bank);
+            columns[t] = 6'($urandom_range(63));
+          end else begin
+            rows[t]    = rows[partner[t]];
+            columns[t] = near_column(columns[partner[t]]);
+          end
+          list.push_back(held(bank, rows[t], columns[t]));
+        end
+        foreign = '{held(other, fresh_row(ch, other), 6'($urandom_range(63)))};
+        expect_bank(ch, bank, list);
+        expect_bank(ch, other, foreign);
+        send_list(ch, list);
+        send_list(ch, foreign);
+      end
+      wait_sent("pairs");
+      wait_cycles(24);
+      release_window($sformatf("pair round %0d", round));
+    end
+  endtask
+
+  task automatic test_scheduling();
+    turnaround = $urandom_range(0, 2);
+    start_up(random_masks(), 8'h00);
+    close_all_rows();
+
+    order_rounds();
+    late_hit_rounds();
+    starvation_rounds();
+    hit_rounds();
+    merge_rounds();
+    column_rounds();
+    pair_rounds();
+    drain("scheduling");
+    final_checks("scheduling");
+    $display("scheduling: %0d directed writes matched", order_matched);
+  endtask
+
+  // ==========================================================================
+  // Test: bank credits with every egress held
+  // ==========================================================================
+
+  // With the window full and selection paused, a bank accepts at most its 16
+  // credits. Each port sends 17 elements to each of six banks, so at least one
+  // of each waits in its input buffer until the egress is released. Over the
+  // rounds every port meets every bank of every channel.
+  task automatic test_credits();
+    int            relabel [CHANNELS][BANKS];
+    bit            probed  [CHANNELS][BANKS];
+    int            banks   [PORTS];
+    int            filler  [CHANNELS];
+    element_list_t first   [CHANNELS];
+    logic [5:0]    columns [3];
+    logic [15:0]   row;
+    int            value;
+    int            channel;
+    int            bank;
+    int            waiting;
+
+    turnaround = $urandom_range(0, 2);
+    start_up(random_masks(), STARVE_LIMIT_RESET);
+    for (int ch = 0; ch < channel_count; ch++) begin
+      for (int i = 0; i < bank_count; i++) relabel[ch][i] = i;
+      relabel[ch].shuffle();
+    end
+
+    for (int round = 0; 6 * round < channel_count * bank_count; round++) begin
+
+      // Probed banks, none shared between ports in a round
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int i = 0; i < bank_count; i++) probed[ch][i] = 0;
+      end
+      for (int p = 0; p < port_count; p++) begin
+        banks[p] = 0;
+        for (int i = 6 * round; i < 6 * round + 6 && i < channel_count * bank_count; i++) begin
+          value = (32 * p + i) % (channel_count * bank_count);
+          probed[value % channel_count][relabel[value % channel_count][value / channel_count]] = 1;
+          banks[p]++;
+        end
+      end
+      for (int ch = 0; ch < channel_count; ch++) begin
+        do filler[ch] = $urandom_range(BANKS - 1);
+        while (probed[ch][filler[ch]]);
+      end
+
+      // Pipeline and window full
+      fill_pipeline("credits", filler, first);
+      for (int ch = 0; ch < channel_count; ch++) begin
+        for (int i = 0; i < window_count; i++) begin
+          send_held(ch, held(filler[ch], FILLER_ROW, 6'(16 + i % 4)));
+        end
+      end
+      wait_sent("credits");
+      wait_cycles(24);
+
+      // Probes
+      for (int p = 0; p < port_count; p++) begin
+        for (int i = 6 * round; i < 6 * round + 6 && i < channel_count * bank_count; i++) begin
+          value   = (32 * p + i) % (channel_count * bank_count);
+          channel = value % channel_count;
+          bank    = relabel[channel][value / channel_count];
+          row     = 16'($urandom);
+          foreach (columns[k]) columns[k] = 6'($urandom_range(63));
+          for (int k = 0; k < QUEUE_DEPTH + probe_extra; k++) begin
+            send_held(channel, held(bank, row, columns[k % 3]), p);
+          end
+        end
+      end
+      wait_sent("credits");
+      wait_cycles(40);
+      for (int p = 0; p < port_count; p++) begin
+        waiting = BUFFER_ENTRIES - host_held(p);
+        if (waiting < banks[p]) begin
+          report_error($sformatf("credits round %0d: port %0d has %0d elements waiting for %0d banks without credits",
+                                 round, p, waiting, banks[p]));
+        end
+      end
+      release_window($sformatf("credits round %0d", round));
+    end
+
+    drain("credits");
+    final_checks("credits");
+  endtask
+
+  // ==========================================================================
   // Test: bad addresses in full traffic
   // ==========================================================================
 
@@ -1726,8 +2569,45 @@ module ssu_tb;
     configure(random_masks(), 8'h08);
     enable_ssu();
     traffic_phase(500);
+
+    // rst_n with every egress held, which stays held until after the enable
+    set_ready(READY_NEVER);
+    wait_cycles(200);
+    foreach (eg_valid[c]) begin
+      if (eg_valid[c] !== 1'b1) report_error($sformatf("resets: egress %0d holds no write before rst_n", c));
+    end
+    pulse_rst_n(rst_n_minimum_ns());
+    wait_cycles(40);
+    configure(random_masks(), 8'h20);
+    enable_ssu();
+    traffic_phase(500);
     drain("resets");
     final_checks("resets");
+
+    // Both resets in test mode, with every egress held, then a little traffic
+    // under the reset masks. The simulator runs test mode several times
+    // slower, so the longer traffic after it is functional.
+    test_mode = 1'b1;
+    traffic_phase(100);
+    set_ready(READY_NEVER);
+    wait_cycles(60);
+    pulse_rst_n(rst_n_minimum_ns());
+    pulse_reg_rst_n(reg_rst_n_minimum_ns());
+    wait_cycles(20);
+    reg_expect(REG_CTRL, 32'h0, " (CTRL after rst_n in test mode)");
+    reg_expect(REG_STATUS, 32'h0, " (STATUS after rst_n in test mode)");
+    enable_ssu();
+    traffic_phase(150);
+    drain("test mode");
+    model.check_final();
+    test_mode = 1'b0;
+    pulse_rst_n(rst_n_minimum_ns());
+    wait_cycles(20);
+    configure(random_masks(), 8'h20);
+    enable_ssu();
+    traffic_phase(300);
+    drain("after test mode");
+    final_checks("after test mode");
   endtask
 
   // ==========================================================================
@@ -1962,8 +2842,14 @@ module ssu_tb;
       ready_percent[c]    = 100;
       valid_rise_cycle[c] = 0;
       valid_seen[c]       = 0;
+      ready_budget[c]     = 0;
       eg_ready[c]         = 1'b1;
       eg_pre[c]           = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        order_checked[c][b] = 0;
+        row_open[c][b]      = 0;
+        open_row[c][b]      = '0;
+      end
     end
 
     // Plusargs
@@ -2008,6 +2894,8 @@ module ssu_tb;
       "resets":       test_resets();
       "regsweep":     test_regsweep();
       "hash":         test_hash();
+      "scheduling":   test_scheduling();
+      "credits":      test_credits();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
