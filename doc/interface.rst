@@ -361,7 +361,8 @@ Chain 2c+k (k = 0, 1) is chain k of partition c. Chains 16 to 18 hold the clk-do
 registers of the top and chain 19 its reg_clk-domain registers. Each chain holds
 registers of one clock domain only. In test_mode the reset synchronizers and the reset
 registers of the transport stages and partitions are bypassed, so every register sees
-rst_n and reg_rst_n directly.
+rst_n and reg_rst_n directly. In test_mode, egc_valid and ingp_credit are low from
+the second clk edge that samples rst_n low.
 
 6 Partition ssu_channel
 =======================

@@ -760,6 +760,13 @@ Run                    Stimulus and check
                        allows (section 5.2), a line whose elements all have byte
                        enable zero, and a notice in the cycle of a selection in its
                        bank.
++test=scheduling       With every egress held until selection pauses, chosen window
+                       contents whose writes must leave each bank in the order of the
+                       open-row rule, the starvation limit at several values, the
+                       youngest-byte merge of a full window of one line, and columns
+                       one bit apart.
++test=credits          Every egress held while every port sends 17 elements into each
+                       bank of each channel, then the memory image.
 +test=streams          One port writing addr += 8 into one bank, and two elements of one
                        bank reaching an empty queue with an even head. The SRAM
                        collision assertion must not fire.
@@ -776,6 +783,8 @@ Run                    Stimulus and check
 +test=resets           rst_n alone in mid-traffic with no credit before the enable and
                        correct decode after it, reg_rst_n alone, and rst_n during a
                        pending register write of the enable bit.
++test=regsweep         rst_n asserted in each cycle of register accesses between the
+                       clocks. An interrupted access completes with zero and no effect.
 +test=hash             Random addresses and hash masks decoded against the model.
 =====================  ====================================================================
 
