@@ -1,0 +1,14 @@
+name,figure,value
+ssu_channel,bench_ingest_per_kcycle,3933
+ssu_channel,cell_area_um2,5211.23
+ssu_channel,core_area_um2,9429.76
+ssu_channel,die_area_um2,9602.39
+ssu_channel,excepted_endpoints,0
+ssu_channel,exceptions,2
+ssu_channel,hold_slack_ns,0.014139
+ssu_channel,period_ns,1.176
+ssu_channel,power_mw,34.5265
+ssu_channel,setup_slack_ns,0.15185
+ssu_channel,synth_cells,26598
+ssu_channel,timed_endpoints,25726
+ssu_channel,wire_length_um,239806
