@@ -47,6 +47,18 @@ stage  = "layout"
 reason = "the layout flow swaps the flip-flops for scan cells and stitches chains 16 to 19, while the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]",
+          "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "Tickhill-SSU Ports and Registers ignores reg_addr[1:0] (section 4.1), and no register of section 4.4 has a writable bit above 15"
+
+# ----------------------------------------------------------------------------
 # Crossings and resets
 # ----------------------------------------------------------------------------
 

@@ -188,12 +188,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $placed egress pins under their partitions"
 
+# The clock pin stands at the middle of the north edge, above the middle
+# of the partition row. From the northwest corner, the trunk to partition 7
+# was about 300 um longer and the top registers were clocked 180 ps later
+# at SS.
+place_pin -pin_name $clock_pin -layer $clock_pin_layer \
+  -location [list [expr {$die_width / 2.0}] $die_height] \
+  -pin_size [list [layer_min_width $clock_pin_layer] $pin_length] -force_to_die_boundary
+
 # Test pins stand on the north edge just west of the notch, ingress and
-# the clock and reset further west.
+# the reset further west.
 set test_names  [get_port_names $test_pins]
 set north_names {}
 foreach name [get_port_names $pins_north] {
-  if {$name ni $test_names} {
+  if {$name ni $test_names && $name ne $clock_pin} {
     lappend north_names $name
   }
 }

@@ -18,6 +18,30 @@ if {[info exists ::env(NETLIST)]} { set netlist  $::env(NETLIST) }
 if {[info exists ::env(SDC)]}     { set sdc_file $::env(SDC) }
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Scenes from the clock tree on, each with the kit's corner and the
+# partition's timing view of that corner
+set corner_scenes     {ss SS ff FF}
+set partition_views   [dict create ss $partition_dir/ssu_channel_slow.lib \
+                                   ff $partition_dir/ssu_channel_fast.lib]
+set corner_macro_libs [dict map {scene view} $partition_views {
+  list $kit_lib_dir/fakeregfile_128x64.lib $view
+}]
+
+# The FF libraries lack a few XOR and XNOR timing groups that the SS ones
+# have, and the timer would warn of each such cell.
+proc read_corner_views {} {
+  global corner_scenes corner_macro_libs
+  suppress_message STA 1122
+  define_corners {*}[dict keys $corner_scenes]
+  dict for {scene corner} $corner_scenes {
+    kit_read_libs $corner [dict get $corner_macro_libs $scene] $scene
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
@@ -56,15 +80,17 @@ set region_density    0.30
 # Pins
 # ----------------------------------------------------------------------------
 
-set pins_north   {ing* clk rst_n test_mode scan_en scan_in* scan_out*}
-set pins_south   {eg*}
-set pins_west    {reg_*}
-set pins_east    {}
-set test_pins    {test_mode scan_en scan_in* scan_out*}
-set test_span    60.000
-set pin_layers_v {M3 M5}
-set pin_layers_h {M4 M6}
-set pin_length   0.432
+set pins_north      {ing* clk rst_n test_mode scan_en scan_in* scan_out*}
+set pins_south      {eg*}
+set pins_west       {reg_*}
+set pins_east       {}
+set test_pins       {test_mode scan_en scan_in* scan_out*}
+set test_span       60.000
+set clock_pin       clk
+set clock_pin_layer M5
+set pin_layers_v    {M3 M5}
+set pin_layers_h    {M4 M6}
+set pin_length      0.432
 
 # ----------------------------------------------------------------------------
 # Power grid
