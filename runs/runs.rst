@@ -7,7 +7,8 @@ Tickhill-SSU Run Table
 
 Each run that decided something is listed below with the stage it reached and its
 worst figures at the slow corner (setup and TNS) and the fast corner (hold). A dash
-marks a figure that the stage does not give. The records that follow the table give
+marks a figure that the stage does not give. Overflow counts the tracks short
+after global routing. The records that follow the table give
 the paths, the causes and the fixes. Areas are the cell area of a synthesis or
 routed netlist, or the die area of a floorplan.
 
@@ -20,7 +21,7 @@ No.  Run                                Stage      WNS ps  TNS ps   Hold ps  Ove
 4    Top, test enables fixed (scratch)  placement  -251.7  -23,645  --       --        --   162,842 die
 5    Top, RTL of commit d4b58db         placement  +64.9   0        --       --        --   162,842 die
 6    Partition, routed, sign-off run    sign-off   +151.9  0        +14.1    0         0    5,211 cells
-7    Top, routed, flow reports          route      +45.2   0        +3.9     14 tracks 0    162,842 die
+7    Top, routed, flow reports          route      +45.2   0        +3.9     14        0    162,842 die
 8    Both levels flat, func             flat       +113.0  0        +1.7     --        --   --
 ===  =================================  =========  ======  =======  =======  ========  ===  ===========
 
