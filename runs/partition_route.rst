@@ -6,8 +6,50 @@ Run record: partition clock tree to GDS
 ======
 
 The partition ran through make final-channel and views-channel, then the whole
-sign-off run (signoff run signoff/ssu_channel.toml, five runs in all). The last run
-left only the record check open, because runs/signoff.csv had no row yet.
+sign-off run (signoff run signoff/ssu_channel.toml, five runs in all). The fifth run
+left only the record check open, because runs/signoff.csv had no row yet. A run with
+--record wrote that row, and the next whole run on the same layout gave SIGNOFF PASS.
+Its verdict lines are the following.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 87 s
+   PASS  crossings    2 of 2 items passed, 122 s
+   PASS  electrical   13 of 13 items passed, 135 s
+   PASS  parasitics   3 of 3 items passed, 135 s
+   PASS  corners      11 of 11 items passed, 137 s
+   PASS  slack        36 of 36 items passed, 137 s
+   PASS  lvs          7 of 7 items passed, 138 s
+   PASS  macros       7 of 7 items passed, 167 s
+   PASS  rtl          6 of 6 items passed, 407 s
+   PASS  bench        15 of 15 items passed, 427 s
+   PASS  exceptions   3 of 3 items passed, 700 s
+   PASS  constrained  19 of 19 items passed, 700 s
+   PASS  clocks       10 of 10 items passed, 701 s
+   PASS  sdc          20 of 20 items passed, 701 s
+   PASS  coverage     3 of 3 items passed, 779 s
+   PASS  routing      6 of 6 items passed, 798 s
+   PASS  drc          3 of 3 items passed, 802 s
+   PASS  gatesim      24 of 24 items passed, 804 s
+   PASS  power        3 of 3 items passed, 827 s
+   PASS  ir           2 of 2 items passed, 929 s
+   PASS  mutants      2 of 2 items passed, 1007 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_ingest_per_kcycle=3933 synth_cells=26598 die_area_um2=9602.4 core_area_um2=9429.8 cell_area_um2
+   SIGNOFF PASS ssu_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 
 2 Register file pin access
 ==========================

@@ -10,9 +10,9 @@ times) under the top level `ssu_top`.
 
 ![Routed ssu_top with its eight partitions](doc/images/ssu_top.png)
 
-The design is **not signed off**. The partition's whole sign-off run left only its
-record check open, and the top has a routed, assembled GDS but no whole sign-off run
-yet. The table below gives each target against its measured figure and the run that
+The design is **not signed off**. The partition `ssu_channel` gave SIGNOFF PASS in a
+whole sign-off run. The top has a routed, assembled GDS but no whole sign-off run
+yet, and flat timing across the levels misses some partition budgets. The table below gives each target against its measured figure and the run that
 gave it, on the RTL of commit 34bd953. Open items stand in signoff/pending.
 
 ## Targets and results
@@ -21,7 +21,7 @@ gave it, on the RTL of commit 34bd953. Open items stand in signoff/pending.
 |---|---|---|---|
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | partition sign-off run (runs/partition_route.rst) |
 | Partition hold at FF | slack at least 0 | +14.1 ps | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | OPEN: every check passed but `record` | partition sign-off run |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition sign-off run (runs/partition_route.rst) |
 | Top setup and hold, routed, flow reports | slack at least 0 | +45.2 ps at SS, +3.9 ps hold at FF | make final-top (not a sign-off run) |
 | Top sign-off | SIGNOFF PASS | not run whole | signoff/pending |
 | Flat timing across both levels | slack at least 0, budgets met at all eight instances | slacks positive, budgets missed at several pins | make flat-timing (runs/runs.rst) |
