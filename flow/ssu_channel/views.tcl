@@ -33,12 +33,15 @@ if {$view eq "abstract"} {
 # ----------------------------------------------------------------------------
 
 # One corner per session, and constraints without port drivers, so that the
-# driving cell's delay is not counted into every arc of the view.
+# driving cell's delay is not counted into every arc of the view. The final
+# stage's SPEF is read back, because the timer does not see an extraction
+# until it is read as SPEF, and a view without wires gave about 60 ps less
+# clock insertion at SS than the partition's routed tree.
 kit_read_libs [dict get $corners $view] $macro_libs
 read_db $design_dir/route/$design.odb
 set ::env(SSU_SDC_MODE) views
 set ::clock_tree_built 1
 read_sdc_checked $sdc_file
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_spef $design_dir/final/$design.spef
 
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
