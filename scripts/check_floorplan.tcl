@@ -14,7 +14,7 @@ foreach name {CHECK_LEVEL CHECK_STAGE CHECK_DB} {
 set level    $::env(CHECK_LEVEL)
 set stage    $::env(CHECK_STAGE)
 set layout   $::env(CHECK_DB)
-if {$level ni {ssu_channel ssu_top} || $stage ni {floorplan place}} {
+if {$level ni {ssu_channel ssu_top} || $stage ni {floorplan place route}} {
   puts "check_floorplan: unknown level '$level' or stage '$stage'"
   exit 2
 }
@@ -71,6 +71,21 @@ proc overlaps {a b} {
 
 proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Boxes of a routed wire with their routing levels, as {level xMin yMin xMax
+# yMax}. A via's shape has no routing layer and gets level 0.
+proc wire_boxes {wire} {
+  set boxes {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [$shape getTechLayer]
+    set level [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
+    lappend boxes [list $level [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $boxes
 }
 
 # Area of the union of boxes, by sweeping the distinct x coordinates.
@@ -171,6 +186,8 @@ set detail [format "%.1f%% (cells %.0f um2, free core %.0f um2)" $util \
 if {$stage eq "floorplan"} {
   result utilization [expr {abs($util - $util_target) <= $util_tolerance}] \
     "$detail, target $util_target +/- $util_tolerance"
+} elseif {$stage eq "route"} {
+  puts "NOTE utilization: $detail, not judged after routing, where the tree and repair have added cells"
 } else {
   result utilization [expr {$util >= $util_target - $util_tolerance && $util <= $util_placed_max}] \
     "$detail, placed range [expr {$util_target - $util_tolerance}] to $util_placed_max"
@@ -202,7 +219,7 @@ foreach inst $cells {
     incr unplaced
   }
 }
-if {$stage eq "place"} {
+if {$stage ne "floorplan"} {
   result placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
 }
 
@@ -238,8 +255,8 @@ if {$notch_box ne ""} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[overlaps [box_list $shape] $notch_box]} {
+      foreach box [wire_boxes $wire] {
+        if {[overlaps [lrange $box 1 4] $notch_box]} {
           lappend shapes "wire of [$net getName]"
           break
         }
@@ -529,7 +546,7 @@ foreach inst $cells {
 result scan_cells [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
 
-if {$stage eq "place"} {
+if {$stage ne "floorplan"} {
   set on_chain 0
   set seen [dict create]
   foreach {chain domain} $scan_chain_domains {
@@ -625,10 +642,9 @@ if {$limit eq "NULL"} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
-        lappend faults "wire of [$net getName] on [$layer getName]"
+    foreach box [wire_boxes $wire] {
+      if {[lindex $box 0] > $limit_level} {
+        lappend faults "wire of [$net getName] on level [lindex $box 0]"
         break
       }
     }
