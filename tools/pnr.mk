@@ -91,6 +91,7 @@ $(CHANNEL_DIR)/cts/ssu_channel.odb: flow/ssu_channel/cts.tcl $(CHANNEL_LATE) $(C
 
 $(CHANNEL_DIR)/route/ssu_channel.odb: flow/ssu_channel/route.tcl $(ROUTED_REPAIR_HOOK) $(CHANNEL_DIR)/cts/ssu_channel.odb
 	$(call run_stage,$<,$(CHANNEL_DIR)/route/route.log,SDC=$(CHANNEL_SDC))
+	$(call check_floorplan,ssu_channel,route,$@,$(CHANNEL_DIR)/route/check.log)
 
 $(CHANNEL_DIR)/final/ssu_channel.def: flow/ssu_channel/final.tcl $(CHANNEL_DIR)/route/ssu_channel.odb
 	$(call run_stage,$<,$(CHANNEL_DIR)/final/final.log,SDC=$(CHANNEL_SDC))
@@ -107,7 +108,7 @@ $(CHANNEL_DIR)/views/ssu_channel.lef: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/
 # Each corner's timing view is written in a session of its own, because a
 # session with several corners loaded gives every view the slow corner's
 # clock-to-output times.
-$(CHANNEL_DIR)/views/ssu_channel_%.lib: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/route/ssu_channel.odb
+$(CHANNEL_DIR)/views/ssu_channel_%.lib: flow/ssu_channel/views.tcl $(CHANNEL_DIR)/final/ssu_channel.def
 	$(call run_stage,$<,$(CHANNEL_DIR)/views/$*.log,VIEW=$* SDC=$(CHANNEL_SDC))
 
 # ----------------------------------------------------------------------------
@@ -148,6 +149,7 @@ $(TOP_DIR)/cts/ssu_top.odb: flow/ssu_top/cts.tcl flow/ssu_top/clocks.tcl flow/ss
 
 $(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(TOP_DIR)/cts/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/route/route.log,SDC=$(TOP_SDC))
+	$(call check_floorplan,ssu_top,route,$@,$(TOP_DIR)/route/check.log)
 
 $(TOP_DIR)/final/ssu_top.def: flow/ssu_top/final.tcl flow/ssu_top/clocks.tcl flow/ssu_top/checks.tcl \
                               $(TOP_DIR)/route/ssu_top.odb
