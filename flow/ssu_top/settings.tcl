@@ -51,7 +51,7 @@ proc read_corner_views {} {
 # which is kept for the test and repair controller and holds no shape on
 # any layer.
 set partitions        u_chan*
-set partition_channel 10.080
+set partition_channel 9.792
 set band_height       4.050
 set channel_height    24.570
 set notch_width       240.000
