@@ -10,10 +10,11 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 export HOME=${HOME:-/tmp}
 
-# Function checks of both levels, mutants over the whole RTL
+# Function checks of both levels, mutants over the whole RTL, coverage of
+# each level's runs
 function_checks() {
-  signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 7 --out build/signoff/ci_top &&
-  signoff run signoff/ssu_channel.toml --only lock,design,bench -j 7 --out build/signoff/ci_channel
+  signoff run signoff/ssu_top.toml --only lock,design,bench,mutants,coverage -j 7 --out build/signoff/ci_top &&
+  signoff run signoff/ssu_channel.toml --only lock,design,bench,coverage -j 7 --out build/signoff/ci_channel
 }
 
 # Partition through global placement, its equivalence, and early sign-off
