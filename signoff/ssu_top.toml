@@ -72,17 +72,14 @@ scheme = "qualified"
 from   = ["u_reg_cdc.held_write", "u_reg_cdc.held_addr", "u_reg_cdc.held_wdata", "u_reg_cdc.read_hold"]
 reason = "held until the handshake ends, loaded on the clk side by the synchronized request and on the reg_clk side by the synchronized acknowledge"
 
+# Mode shift only shifts the chains and is not searched for crossings, so
+# the reset bypass of test mode needs no entry there.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain in ssu_reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pins act directly and the tester holds them steady while the chains shift"
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -112,7 +109,7 @@ load_ff    = 10
 # ----------------------------------------------------------------------------
 
 # Each rail is fed from base-die bumps on a 50 um grid, one point a bump on
-# the M9 strap under it, VDD and VSS bumps offset by half a pitch. The
+# the M9 strap under it, VDD and VSS bumps offset by about half a pitch. The
 # points follow the straps of flow/ssu_top/settings.tcl (M9 and M8 every
 # 25 um, VDD 8.2 um and VSS 5.0 um from the origin) and leave out the notch.
 
@@ -140,9 +137,9 @@ sources.VSS = [
   ["M9", 330.0, 105.0], ["M9", 380.0, 105.0], ["M9", 430.0, 105.0], ["M9", 480.0, 105.0], ["M9", 530.0, 105.0],
   ["M9", 580.0, 105.0], ["M9", 630.0, 105.0], ["M9", 680.0, 105.0], ["M9", 30.0, 155.0], ["M9", 80.0, 155.0],
   ["M9", 130.0, 155.0], ["M9", 180.0, 155.0], ["M9", 230.0, 155.0], ["M9", 280.0, 155.0], ["M9", 330.0, 155.0],
-  ["M9", 380.0, 155.0], ["M9", 430.0, 155.0], ["M9", 480.0, 155.0], ["M9", 30.0, 205.0], ["M9", 80.0, 205.0],
+  ["M9", 380.0, 155.0], ["M9", 430.0, 155.0], ["M9", 30.0, 205.0], ["M9", 80.0, 205.0],
   ["M9", 130.0, 205.0], ["M9", 180.0, 205.0], ["M9", 230.0, 205.0], ["M9", 280.0, 205.0], ["M9", 330.0, 205.0],
-  ["M9", 380.0, 205.0], ["M9", 430.0, 205.0], ["M9", 480.0, 205.0], ["M9", 30.0, 255.0], ["M9", 80.0, 255.0],
+  ["M9", 380.0, 205.0], ["M9", 430.0, 205.0], ["M9", 30.0, 255.0], ["M9", 80.0, 255.0],
   ["M9", 130.0, 255.0], ["M9", 180.0, 255.0], ["M9", 230.0, 255.0], ["M9", 280.0, 255.0], ["M9", 330.0, 255.0],
-  ["M9", 380.0, 255.0], ["M9", 430.0, 255.0], ["M9", 480.0, 255.0],
+  ["M9", 380.0, 255.0], ["M9", 430.0, 255.0],
 ]
