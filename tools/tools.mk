@@ -46,33 +46,36 @@ CHANNEL_SLOW_LIB ?= build/ssu_channel/views/ssu_channel_slow.lib
 
 .PHONY: synth-channel synth-top eqcheck-channel equiv-channel
 
-synth-channel:
-	mkdir -p $(CHANNEL_SYNTH_DIR)
-	SYNTH_FILES="$(CHANNEL_FILES)" \
+# One level's synthesis. $(1) level, $(2) folder, $(3) files, $(4) parameters,
+# $(5) black boxes, $(6) macro Liberty files
+define synthesize
+	mkdir -p $(2)
+	SYNTH_FILES="$(3)" \
 	SYNTH_VT="$(SYNTH_VT)" \
-	SYNTH_PARAMS="$(CHANNEL_PARAMS)" \
+	SYNTH_PARAMS="$(4)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_BLACKBOX= \
-	SYNTH_MACRO_LIBS="$(REGFILE_LIB)" \
-	$(GATESYN) tools/synth.tcl ssu_channel $(CHANNEL_SYNTH_DIR) \
-	  > $(CHANNEL_SYNTH_DIR)/ssu_channel.log 2>&1 \
-	  || { tail -30 $(CHANNEL_SYNTH_DIR)/ssu_channel.log; exit 1; }
-	grep -h 'FLOW-04[012]' $(CHANNEL_SYNTH_DIR)/ssu_channel.log || true
-	cat $(CHANNEL_SYNTH_DIR)/ssu_channel_cells.txt
+	SYNTH_BLACKBOX=$(5) \
+	SYNTH_MACRO_LIBS="$(6)" \
+	$(GATESYN) tools/synth.tcl $(1) $(2) \
+	  > $(2)/$(1).log 2>&1 \
+	  || { tail -30 $(2)/$(1).log; exit 1; }
+	grep -h 'FLOW-04[012]' $(2)/$(1).log || true
+	cat $(2)/$(1)_cells.txt
+endef
+
+# The phony targets always synthesize, as CI wants. The netlists' own rules
+# serve the layout flow, and the top's takes the partition's slow view.
+synth-channel:
+	$(call synthesize,ssu_channel,$(CHANNEL_SYNTH_DIR),$(CHANNEL_FILES),$(CHANNEL_PARAMS),,$(REGFILE_LIB))
 
 synth-top:
-	mkdir -p $(TOP_SYNTH_DIR)
-	SYNTH_FILES="$(TOP_FILES)" \
-	SYNTH_VT="$(SYNTH_VT)" \
-	SYNTH_PARAMS= \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_BLACKBOX=ssu_channel \
-	SYNTH_MACRO_LIBS="$(wildcard $(CHANNEL_SLOW_LIB))" \
-	$(GATESYN) tools/synth.tcl ssu_top $(TOP_SYNTH_DIR) \
-	  > $(TOP_SYNTH_DIR)/ssu_top.log 2>&1 \
-	  || { tail -30 $(TOP_SYNTH_DIR)/ssu_top.log; exit 1; }
-	grep -h 'FLOW-04[012]' $(TOP_SYNTH_DIR)/ssu_top.log || true
-	cat $(TOP_SYNTH_DIR)/ssu_top_cells.txt
+	$(call synthesize,ssu_top,$(TOP_SYNTH_DIR),$(TOP_FILES),,ssu_channel,$(wildcard $(CHANNEL_SLOW_LIB)))
+
+$(CHANNEL_SYNTH_DIR)/ssu_channel.v: tools/synth.tcl designs/ssu_channel.json $(CHANNEL_FILES)
+	$(call synthesize,ssu_channel,$(CHANNEL_SYNTH_DIR),$(CHANNEL_FILES),$(CHANNEL_PARAMS),,$(REGFILE_LIB))
+
+$(TOP_SYNTH_DIR)/ssu_top.v: tools/synth.tcl designs/ssu_top.json $(TOP_FILES) $(CHANNEL_SLOW_LIB)
+	$(call synthesize,ssu_top,$(TOP_SYNTH_DIR),$(TOP_FILES),,ssu_channel,$(CHANNEL_SLOW_LIB))
 
 # ----------------------------------------------------------------------------
 # Equivalence
