@@ -59,15 +59,11 @@ proc table_lookup {index values x} {
 }
 
 # ----------------------------------------------------------------------------
-# Report
+# Top registers and partition offsets
 # ----------------------------------------------------------------------------
 
-# For each scene, the spread of the top's own registers on clk and the
-# latency inside each partition, counted as its clk pin arrival plus the
-# insertion delay of its timing view at the pin's slew. Returns
-# {scene {top_mean top_spread partition_offset}}, the offset being the
-# largest distance of a partition's mean from the top's mean.
-proc report_partition_clocks {file partitions views} {
+# Clock pins of the top's own registers on clk, clock gates and macros aside
+proc top_register_clock_pins {} {
   set sinks {}
   foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
     set cell [get_cells -of_objects $pin]
@@ -87,20 +83,52 @@ proc report_partition_clocks {file partitions views} {
   if {[llength $sinks] == 0} {
     error "clocks: no top register on clk"
   }
+  return $sinks
+}
 
+# Sorted rising arrivals at the given pins in one scene
+proc scene_arrivals {pins scene} {
+  set times {}
+  foreach pin $pins {
+    lappend times [rise_arrival $pin $scene]
+  }
+  return [lsort -real $times]
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Arrival at a partition's clk pin, its slew, the insertion delay of its
+# timing view at that slew, and their sum, as the latency at its registers
+proc partition_clock {inst scene tables} {
+  lassign $tables index min_table max_table
+  set pin   [get_pins [$inst getName]/clk]
+  set slew  [get_property $pin slew_max]
+  set inner [expr {([table_lookup $index $min_table $slew] + [table_lookup $index $max_table $slew]) / 2.0}]
+  set at    [rise_arrival $pin $scene]
+  return [list $at $slew $inner [expr {$at + $inner}]]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# For each scene, the spread of the top's own registers on clk and the
+# latency inside each partition, counted as its clk pin arrival plus the
+# insertion delay of its timing view at the pin's slew. Returns
+# {scene {top_mean top_spread partition_offset}}, the offset being the
+# largest distance of a partition's mean from the top's mean.
+proc report_partition_clocks {file partitions views} {
+  set sinks [top_register_clock_pins]
   set out [open $file w]
   set summary {}
   foreach scene [dict keys $views] {
-    lassign [view_insertion_tables [dict get $views $scene]] index min_table max_table
-
-    set times {}
-    foreach pin $sinks {
-      lappend times [rise_arrival $pin $scene]
-    }
-    set times [lsort -real $times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set low  [lindex $times 0]
-    set high [lindex $times end]
+    set tables [view_insertion_tables [dict get $views $scene]]
+    set times [scene_arrivals $sinks $scene]
+    set mean  [average $times]
+    set low   [lindex $times 0]
+    set high  [lindex $times end]
 
     puts $out [format "Scene %s" $scene]
     puts $out [format "  top registers  %6d  mean %7.1f  min %7.1f  max %7.1f  spread %6.1f ps" \
@@ -109,16 +137,13 @@ proc report_partition_clocks {file partitions views} {
 
     set worst 0.0
     foreach inst [find_block_instances $partitions] {
-      set pin   [get_pins [$inst getName]/clk]
-      set slew  [get_property $pin slew_max]
-      set inner [expr {([table_lookup $index $min_table $slew] + [table_lookup $index $max_table $slew]) / 2.0}]
-      set at    [rise_arrival $pin $scene]
-      set offset [expr {$at + $inner - $mean}]
+      lassign [partition_clock $inst $scene $tables] at slew inner latency
+      set offset [expr {$latency - $mean}]
       if {abs($offset) > abs($worst)} {
         set worst $offset
       }
       puts $out [format "  %-10s %8.1f %8.1f %10.1f %10.1f %+9.1f" \
-        [$inst getName] $at $slew $inner [expr {$at + $inner}] $offset]
+        [$inst getName] $at $slew $inner $latency $offset]
     }
     dict set summary $scene [list $mean [expr {$high - $low}] $worst]
     puts [format "clocks: %s top registers mean %.1f ps, spread %.1f ps, partitions off by up to %+.1f ps" \

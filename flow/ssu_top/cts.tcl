@@ -7,6 +7,7 @@ source $root/flow/common/kit.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
 source $root/flow/ssu_top/settings.tcl
+source $root/flow/ssu_top/transport.tcl
 source $root/flow/ssu_top/clocks.tcl
 source $root/flow/ssu_top/checks.tcl
 
@@ -48,6 +49,36 @@ report_clock_tree $out_dir/clock_tree_built.rpt
 report_partition_clocks $out_dir/partition_clock_built.rpt $partitions $partition_views
 
 # ----------------------------------------------------------------------------
+# Partition clock delay
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the partitions' registers 30 to 50 ps ahead of the
+# top's, so every egress output took hold buffers against the top's mean.
+# Buffers ahead of each partition's clk pin bring its registers within the
+# tolerance of that mean at SS.
+set delay_buffer    BUFx4_ASAP7_75t_R
+set delay_tolerance 8.0
+set delay_limit     6
+set top_mean        [average [scene_arrivals [top_register_clock_pins] ss]]
+set view_tables     [view_insertion_tables [dict get $partition_views ss]]
+foreach inst [find_block_instances $partitions] {
+  set name [$inst getName]
+  set added 0
+  while 1 {
+    set offset [expr {[lindex [partition_clock $inst ss $view_tables] 3] - $top_mean}]
+    if {$offset >= -$delay_tolerance || $added == $delay_limit} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/clk] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clocks: %s behind %d delay buffers, %+.1f ps from the top's mean" $name $added $offset]
+}
+report_partition_clocks $out_dir/partition_clock_delayed.rpt $partitions $partition_views
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 
@@ -66,6 +97,7 @@ report_corner_slacks $out_dir/timing_tree.rpt 1
 set hold_margin 5
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+join_transport_chains $partitions $transport_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

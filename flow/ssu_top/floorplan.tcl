@@ -7,6 +7,7 @@ source $root/flow/common/kit.tcl
 source $root/flow/common/scan.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/ssu_top/settings.tcl
+source $root/flow/ssu_top/transport.tcl
 
 set out_dir $design_dir/floorplan
 file mkdir $out_dir
@@ -19,6 +20,12 @@ kit_read_lefs $macro_lefs
 kit_read_libs $signoff_corner $macro_libs
 read_verilog $netlist
 link_design $design
+
+# The test multiplexers are kit cells, so that case analysis on test_mode
+# cuts their test path in functional mode. Repair once rewrote one into
+# reconverging gates, and the reset then reached a partition by a timed path
+# past its transport register, so they are kept as drawn.
+set_dont_touch [get_cells $test_mux_cells]
 read_sdc_checked $sdc_file
 kit_set_wire_rc
 set_dont_use [concat $kit_dont_use $vt_dont_use]
@@ -250,6 +257,8 @@ set crossbar_x     [expr {$die_width / 2.0 - $crossbar_width / 2.0}]
 add_region crossbar \
   [list $crossbar_x $channel_top [expr {$crossbar_x + $crossbar_width}] \
         [expr {$channel_top + $crossbar_height}]] $crossbar_cells
+join_transport_chains $partitions $transport_cells
+join_transport_fanin $transport_groups
 
 # ----------------------------------------------------------------------------
 # Checks and outputs

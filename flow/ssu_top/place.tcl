@@ -7,6 +7,7 @@ source $root/flow/common/kit.tcl
 source $root/flow/common/scan.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/ssu_top/settings.tcl
+source $root/flow/ssu_top/transport.tcl
 
 set out_dir $design_dir/place
 file mkdir $out_dir
@@ -67,14 +68,41 @@ estimate_parasitics -placement
 report_setup $out_dir/setup_global.rpt 5
 
 # ----------------------------------------------------------------------------
+# Transport registers
+# ----------------------------------------------------------------------------
+
+# A transport register drives each element input of a partition, through
+# at most an inverter or buffer. The crossbar pulls these registers up to
+# 75 um along the channel from their pins, which put 320 ps of wire and
+# buffers on paths that the partition budgets at 300 ps. They are moved
+# right above their pins and legalized with the rest.
+set dbu [$block getDefUnits]
+set moved 0
+foreach chain [transport_chains $partitions $transport_cells] {
+  lassign $chain iterm register cells
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[[[$iterm getInst] getBBox] yMax] + round(2 * $partition_halo * $dbu)}]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr moved
+}
+puts "place: $moved transport registers moved above their partition pins"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
 repair_design
+join_transport_chains $partitions $transport_cells
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup
+join_transport_chains $partitions $transport_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

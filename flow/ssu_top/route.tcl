@@ -7,6 +7,7 @@ source $root/flow/common/kit.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
 source $root/flow/ssu_top/settings.tcl
+source $root/flow/ssu_top/transport.tcl
 source $root/flow/ssu_top/checks.tcl
 
 set out_dir $design_dir/route
@@ -65,6 +66,7 @@ set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+join_transport_chains $partitions $transport_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -94,6 +96,7 @@ report_corner_slacks $out_dir/timing_routed.rpt 1
 set signatures [net_signatures]
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
+join_transport_chains $partitions $transport_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_eco.rpt
 

@@ -72,6 +72,8 @@ set tap_distance      30
 # Regions, each a pattern of instance names and the share of its box that
 # cells may fill
 set transport_cells   u_transport*
+set transport_groups  transport*
+set test_mux_cells    {*_bypass.u_select *_bypass.u_inv}
 set crossbar_cells    u_xbar.*
 set crossbar_height   32.400
 set region_density    0.30
