@@ -168,9 +168,10 @@ set_output_delay {*}$reg_clk_outside -max 4000 $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
 # Test pins and scan chains. Chain 19 holds the reg_clk registers. The chains
-# carry data only in shift mode, so in the other modes their ports get a tenth
-# of the period outside, which keeps the chain ends of partitions 0 and 1, far
-# from the test pins, from binding the functional placement.
+# carry data only in shift mode, so in the other modes their ports get 5% of
+# the period outside. With a tenth, the chain ends of partitions 0 and 1,
+# about 450 um from the test pins, missed by 31 ps once those partitions'
+# clocks were delayed to the top's registers.
 if {$mode eq "shift"} {
   set clk_test_budget     [expr {0.3 * $clk_period}]
   set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
@@ -179,8 +180,8 @@ if {$mode eq "shift"} {
 } else {
   set clk_test_budget     [expr {0.3 * $clk_period}]
   set reg_clk_test_budget [expr {0.3 * $reg_clk_period}]
-  set chain_budget        [expr {0.1 * $clk_period}]
-  set reg_chain_budget    [expr {0.1 * $reg_clk_period}]
+  set chain_budget        [expr {0.05 * $clk_period}]
+  set reg_chain_budget    [expr {0.05 * $reg_clk_period}]
 }
 
 set clk_scan_inputs  {}

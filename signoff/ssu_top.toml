@@ -87,7 +87,7 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 
 # The locked limits give test ports a budget in shift mode only. The same
 # 30% holds for the test enables in func mode. The chain ports carry no data
-# outside shift mode, so there they get a tenth of the period outside.
+# outside shift mode, so there they get 5% of the period outside.
 [[timing.port]]
 name       = ["test_mode", "scan_en"]
 modes      = ["func"]
@@ -99,8 +99,8 @@ load_ff    = 10
 [[timing.port]]
 name       = ["scan_in", "scan_out"]
 modes      = ["func"]
-input_pct  = [0.0, 10.0]
-output_pct = [0.0, 10.0]
+input_pct  = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
 
