@@ -64,9 +64,14 @@ proc budgets {mode period} {
 set setup_uncertainty 35.0
 set hold_uncertainty  8.0
 
-# Pins that may have no arrival or no required time. The test enables are
-# constants in both modes, and the reserved command bits are tied low.
-set untimed_allowed {test_mode scan_en eg_cmd\[2[6-9]\] eg_cmd\[3[0-9]\]}
+# Pins that may have no arrival or no required time, as patterns. The test
+# enables are constants in both modes, and the reserved command bits are
+# tied low. In shift mode the reset pin reaches the partitions past the
+# synchronizers, under a bound without a hold check.
+set untimed_allowed [list test_mode scan_en {eg_cmd\[2[6-9]\]} {eg_cmd\[3[0-9]\]}]
+if {$mode eq "shift"} {
+  lappend untimed_allowed rst_n
+}
 
 # ----------------------------------------------------------------------------
 # Design
