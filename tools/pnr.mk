@@ -118,9 +118,9 @@ $(CHANNEL_DIR)/views/ssu_channel_%.lib: flow/ssu_channel/views.tcl $(CHANNEL_DIR
 TOP_DIR     := build/ssu_top
 TOP_NETLIST ?= $(TOP_DIR)/synth/ssu_top.v
 TOP_SDC     ?= constraints/ssu_top.sdc
-TOP_COMMON  := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl \
+TOP_COMMON  := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/ssu_top/transport.tcl \
                flow/ssu_top/settings.tcl $(FLOW_HOOK)
-TOP_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl \
+TOP_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl flow/ssu_top/transport.tcl \
                flow/ssu_top/settings.tcl $(FLOW_HOOK)
 TOP_VIEWS   := $(CHANNEL_DIR)/views/ssu_channel_slow.lib $(CHANNEL_DIR)/views/ssu_channel_fast.lib
 TOP_LEFS    := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CHANNEL_DIR)/views/ssu_channel.lef)
