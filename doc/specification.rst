@@ -564,7 +564,7 @@ Channel above partitions   20 um, full width           Transport stages, buses t
 Northwest region           about 473 x 116 um          Ingress, decode, input buffers,
                                                        crossbar, registers
 Notch                      about 237 x 116 um          Test and repair controller
-Die bounding box           about 710 x 232 um          Final value set at RTL freeze
+Die bounding box           about 710 x 232 um          Final value in section 7.5
 =========================  ==========================  ======================================
 
 The width follows from eight partitions of 80 um and seven channels of 10 um, which
@@ -630,6 +630,32 @@ vertical drops. Each north pin of a partition except the clock needs a wire, so
 partitions 5, 6 and 7 need 3 x 121 = 363 wires there. The 20 um channel has 416
 tracks on M4 and 312 on M6, about 700 in all. The channels between partitions carry
 no logic.
+
+7.5 Outline at RTL freeze
+-------------------------
+
+The first synthesis and the layout runs set the sizes given in the following table,
+which flow/ssu_top/settings.tcl and flow/ssu_channel/settings.tcl hold. The
+partition is taller than its first guess, because the cell area of its scan netlist
+at 53% utilization after halos needs a height of 120.150 um.
+
+=========================  ==========================  ======================================
+Region                     Size                        Note
+=========================  ==========================  ======================================
+Partition (x8)             79.920 x 120.150 um         53.0% utilization after halos at the
+                                                       floorplan
+Channel between            9.792 um                    Partition pitch 89.712 um, a multiple
+partitions                                             of 0.144 um
+South band                 4.050 um, full width        Egress port buffers
+Channel above partitions   24.570 um, full width       Transport stages and buses
+Notch                      240.000 x 116.100 um        Northeast corner, free of every shape
+Die bounding box           717.696 x 264.870 um        190,096.1 um2
+Die (the L)                                            162,232.1 um2
+=========================  ==========================  ======================================
+
+The width is eight pitches, 8 x 89.712 = 717.696 um, with half a channel at either
+end. The height is 4.050 + 120.150 + 24.570 + 116.100 = 264.870 um. The L is the
+bounding box less the notch, 190,096.1 - 27,864.0 = 162,232.1 um2.
 
 8 Power and layers
 ==================
