@@ -27,11 +27,13 @@ HANDOFF_DIR := build/handoff
 
 all: handoff
 
-handoff: final-channel views-channel final-top
+handoff: final-channel views-channel final-top views-top
 	mkdir -p $(HANDOFF_DIR)
 	cp build/ssu_top/final/ssu_top.gds               $(HANDOFF_DIR)/
 	cp build/ssu_top/final/ssu_top.v                 $(HANDOFF_DIR)/
 	cp build/ssu_top/final/ssu_top.spef              $(HANDOFF_DIR)/
+	cp build/ssu_top/views/ssu_top.lef               $(HANDOFF_DIR)/
+	cp build/ssu_top/views/ssu_top_*.lib             $(HANDOFF_DIR)/
 	cp build/ssu_channel/final/ssu_channel.gds       $(HANDOFF_DIR)/
 	cp build/ssu_channel/final/ssu_channel.v         $(HANDOFF_DIR)/
 	cp build/ssu_channel/final/ssu_channel.spef      $(HANDOFF_DIR)/

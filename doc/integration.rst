@@ -163,11 +163,12 @@ every register.
 6.1 Outline
 -----------
 
-The SSU is an L. Its bounding box is about 710 x 232 um by estimate, and
-the final value is set at RTL freeze. The notch in the northeast corner, about one
-third of the width and half of the height, holds no SSU cells or wires on any layer.
-The test and repair controller is placed there. The LEF describes the L with an
-overlap shape, so that the controller can be placed inside the bounding box.
+The SSU is an L, fixed at RTL freeze. Its bounding box is 717.696 x 264.870 um
+(190,096.1 um2), and the notch in the northeast corner is 240.000 x 116.100 um, which
+leaves 162,232.1 um2 for the SSU. The notch holds no SSU cells, pins or wires on any
+layer, and the test and repair controller is placed there. The LEF gives the bounding
+box as its size, and on each layer its obstructions cover the L and leave the notch
+free, so that the controller can be placed inside the bounding box.
 
 The SSU routes signals up to M7 and carries its supply mesh on M8 and M9. The base die
 feeds the mesh from bumps on a 50 um pitch for each rail. The SSU takes 2% of the
@@ -177,7 +178,7 @@ supply for static IR drop at the top and 1% inside each partition.
 ----------------------
 
 ssu_channel is hardened once and placed eight times as u_chan0 to u_chan7, each in
-orientation R0, in one row along the south edge at a pitch of about 90 um. A mirrored
+orientation R0, in one row along the south edge at a pitch of 89.712 um. A mirrored
 placement is not allowed, because it would reverse the egress pin order. The
 partition's LEF, Liberty, netlist and SPEF are delivered with the top, and a flat
 timing run at chip level reads the partition netlist and SPEF under each of the eight
@@ -201,9 +202,9 @@ View               Levels                     Contents
 =================  =========================  ===============================================
 GDS                ssu_top                    Layout with the eight partitions merged
 LEF                ssu_top, ssu_channel       Abstracts with pins, blockages and the L outline
-Liberty            ssu_top, ssu_channel       SS at 0.63 V and 100 C, FF at 0.77 V and 0 C
+Liberty            ssu_top, ssu_channel       SS at 0.63 V and 100 C, TT, FF at 0.77 V and 0 C
 Netlist            ssu_top, ssu_channel       Routed Verilog netlist
 SPEF               ssu_top, ssu_channel       Extracted parasitics
 SDC                ssu_top                    Constraints of the func and shift modes
-Pin order table    ssu_top                    Position and layer of each egress pin
+Pin order table    ssu_channel                Position and layer of each partition pin
 =================  =========================  ===============================================
