@@ -125,13 +125,15 @@ TOP_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl 
 TOP_VIEWS   := $(CHANNEL_DIR)/views/ssu_channel_slow.lib $(CHANNEL_DIR)/views/ssu_channel_fast.lib
 TOP_LEFS    := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CHANNEL_DIR)/views/ssu_channel.lef)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top
+.PHONY: floorplan-top place-top cts-top route-top final-top views-top
 
 floorplan-top: $(TOP_DIR)/floorplan/ssu_top.odb
 place-top:     $(TOP_DIR)/place/ssu_top.odb
 cts-top:       $(TOP_DIR)/cts/ssu_top.odb
 route-top:     $(TOP_DIR)/route/ssu_top.odb
 final-top:     $(TOP_DIR)/final/ssu_top.def $(TOP_DIR)/final/ssu_top.gds doc/images/ssu_top.png
+views-top:     $(TOP_DIR)/views/ssu_top.lef \
+               $(foreach corner,$(CHANNEL_CORNERS),$(TOP_DIR)/views/ssu_top_$(corner).lib)
 
 $(TOP_DIR)/floorplan/ssu_top.odb: flow/ssu_top/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) \
                                   $(TOP_SDC) $(CHANNEL_DIR)/views/ssu_channel.lef \
@@ -154,6 +156,14 @@ $(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(T
 $(TOP_DIR)/final/ssu_top.def: flow/ssu_top/final.tcl flow/ssu_top/clocks.tcl flow/ssu_top/checks.tcl \
                               $(TOP_DIR)/route/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/final/final.log,SDC=$(TOP_SDC))
+
+$(TOP_DIR)/views/ssu_top.lef: flow/ssu_top/views.tcl $(TOP_DIR)/route/ssu_top.odb
+	$(call run_stage,$<,$(TOP_DIR)/views/abstract.log,VIEW=abstract)
+
+# One session for each corner, with the partition's view of that corner
+$(TOP_DIR)/views/ssu_top_%.lib: flow/ssu_top/views.tcl $(TOP_DIR)/final/ssu_top.def \
+                                $(CHANNEL_DIR)/views/ssu_channel_%.lib
+	$(call run_stage,$<,$(TOP_DIR)/views/$*.log,VIEW=$* SDC=$(TOP_SDC))
 
 # The top alone, with the partitions as empty cells, and then the assembled
 # layout with the partition's own GDS in each of them
