@@ -120,3 +120,42 @@ proc check_constraints_with_tree {report} {
   }
   puts "constraints: check_setup clean, [llength $unloaded] unloaded inputs left out"
 }
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# Pins of each signal net with their cells' masters and places, so that a
+# repair's edits can be told from the nets they changed.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getOrigin]:[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# The wires of every net whose pins differ from the signatures given, so
+# that the router draws them again
+proc remove_changed_wires {signatures} {
+  set block [ord::get_db_block]
+  set touched 0
+  dict for {name signature} [net_signatures] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "eco: wires of $touched changed nets removed"
+}

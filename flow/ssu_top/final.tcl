@@ -19,7 +19,7 @@ file mkdir $out_dir
 
 set ::env(SSU_SDC_MODE) func
 read_corner_views
-read_db $design_dir/route/$design.odb
+read_db $design_dir/eco/$design.odb
 
 # ----------------------------------------------------------------------------
 # Layout and netlist

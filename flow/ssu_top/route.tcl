@@ -32,24 +32,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Pins of each signal net with their cells' masters and places, so that a
-# repair's edits can be told from the nets they changed.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getOrigin]:[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -100,17 +82,7 @@ join_transport_chains $partitions $transport_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_eco.rpt
 
-set touched 0
-dict for {name signature} [net_signatures] {
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
-  }
-}
-puts "eco: wires of $touched changed nets removed"
+remove_changed_wires $signatures
 
 detailed_route -output_drc $out_dir/drc_eco.rpt -verbose 1 -spread_off_track
 check_route_clean $out_dir/drc_eco.rpt
@@ -160,3 +132,8 @@ check_notch_empty $notch
 check_supplies_connected 0
 report_design_area
 write_db $out_dir/$design.odb
+
+# Parasitics of the routed and filled layout for the next stage, written
+# after the database, since extraction drops the router's patches
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef

@@ -24,7 +24,7 @@ if {$view ne "abstract" && ![dict exists $corners $view]} {
 # is then cut to the L. The notch holds no shape on any layer (checked after
 # routing), so it stays free for the test and repair controller.
 if {$view eq "abstract"} {
-  read_db $design_dir/route/$design.odb
+  read_db $design_dir/eco/$design.odb
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set die   [$block getDieArea]
@@ -62,7 +62,7 @@ if {$view eq "abstract"} {
 # of the constraints is not counted into every arc of the view.
 set corner [dict get $corners $view]
 kit_read_libs $corner [list $kit_lib_dir/fakeregfile_128x64.lib $partition_dir/ssu_channel_$view.lib]
-read_db $design_dir/route/$design.odb
+read_db $design_dir/eco/$design.odb
 set ::env(SSU_SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc_checked $sdc_file
