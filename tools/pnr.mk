@@ -125,12 +125,13 @@ TOP_LATE    := flow/common/kit.tcl flow/common/stage.tcl flow/common/timing.tcl 
 TOP_VIEWS   := $(CHANNEL_DIR)/views/ssu_channel_slow.lib $(CHANNEL_DIR)/views/ssu_channel_fast.lib
 TOP_LEFS    := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(abspath $(CHANNEL_DIR)/views/ssu_channel.lef)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top views-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top final-top views-top
 
 floorplan-top: $(TOP_DIR)/floorplan/ssu_top.odb
 place-top:     $(TOP_DIR)/place/ssu_top.odb
 cts-top:       $(TOP_DIR)/cts/ssu_top.odb
 route-top:     $(TOP_DIR)/route/ssu_top.odb
+eco-top:       $(TOP_DIR)/eco/ssu_top.odb
 final-top:     $(TOP_DIR)/final/ssu_top.def $(TOP_DIR)/final/ssu_top.gds doc/images/ssu_top.png
 views-top:     $(TOP_DIR)/views/ssu_top.lef \
                $(foreach corner,$(CHANNEL_CORNERS),$(TOP_DIR)/views/ssu_top_$(corner).lib)
@@ -153,11 +154,15 @@ $(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(T
 	$(call run_stage,$<,$(TOP_DIR)/route/route.log,SDC=$(TOP_SDC))
 	$(call check_floorplan,ssu_top,route,$@,$(TOP_DIR)/route/check.log)
 
+$(TOP_DIR)/eco/ssu_top.odb: flow/ssu_top/eco.tcl flow/ssu_top/checks.tcl $(TOP_DIR)/route/ssu_top.odb
+	$(call run_stage,$<,$(TOP_DIR)/eco/eco.log,SDC=$(TOP_SDC))
+	$(call check_floorplan,ssu_top,route,$@,$(TOP_DIR)/eco/check.log)
+
 $(TOP_DIR)/final/ssu_top.def: flow/ssu_top/final.tcl flow/ssu_top/clocks.tcl flow/ssu_top/checks.tcl \
-                              $(TOP_DIR)/route/ssu_top.odb
+                              $(TOP_DIR)/eco/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/final/final.log,SDC=$(TOP_SDC))
 
-$(TOP_DIR)/views/ssu_top.lef: flow/ssu_top/views.tcl $(TOP_DIR)/route/ssu_top.odb
+$(TOP_DIR)/views/ssu_top.lef: flow/ssu_top/views.tcl $(TOP_DIR)/eco/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/views/abstract.log,VIEW=abstract)
 
 # One session for each corner, with the partition's view of that corner
