@@ -20,6 +20,12 @@ kit_read_lefs $macro_lefs
 kit_read_libs $signoff_corner $macro_libs
 read_verilog $netlist
 link_design $design
+
+# The test multiplexers are kit cells, so that case analysis on test_mode
+# cuts their test path in functional mode. Repair once rewrote one into
+# reconverging gates, and the reset then reached a partition by a timed path
+# past its transport register, so they are kept as drawn.
+set_dont_touch [get_cells $test_mux_cells]
 read_sdc_checked $sdc_file
 kit_set_wire_rc
 set_dont_use [concat $kit_dont_use $vt_dont_use]

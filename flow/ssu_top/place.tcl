@@ -40,13 +40,6 @@ stitch_scan_chains $scan_chain_domains $scan_in_port $scan_out_port $sync_first_
 buffer_ports -inputs -outputs
 global_connect
 
-# The test multiplexers are kit cells, so that case analysis on test_mode
-# cuts their test path in functional mode. Repair once rewrote one into
-# reconverging gates, and the reset then reached a partition by a timed path
-# past its transport register, so they are kept as drawn from here on. Set
-# before the port buffers, this left rst_n without one.
-set_dont_touch [get_cells $test_mux_cells]
-
 # Egress port buffers stand in the south band, under the partition pins.
 set band_cells {}
 foreach bterm [$block getBTerms] {
