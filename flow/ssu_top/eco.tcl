@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : ssu_top surplus hold buffers at the partition egress pins
+# eco.tcl : ssu_top ECO on the routed database
 # ============================================================================
 
 set root [file normalize [file dirname [info script]]/../..]
@@ -211,6 +211,30 @@ foreach partition [find_block_instances $partitions] {
 puts "eco: [llength $detour] buffers on free return paths, [llength $seated] cells moved to their pins"
 
 # ----------------------------------------------------------------------------
+# Input ports without a buffer
+# ----------------------------------------------------------------------------
+
+# The test multiplexers are held dont_touch from the floorplan on, and
+# buffer_ports then left rst_n, which drives the reset bypass directly,
+# without a port buffer. Every input whose pin reaches a cell other than a
+# buffer gets one beside the pin, with the multiplexers released for it.
+set port_buffer BUFx2_ASAP7_75t_R
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  lappend unbuffered $bterm
+}
+puts "eco: [llength $unbuffered] input ports without a buffer: [lmap bterm $unbuffered {$bterm getName}]"
+
+# ----------------------------------------------------------------------------
 # Removal and routing
 # ----------------------------------------------------------------------------
 
@@ -224,6 +248,23 @@ set signatures [net_signatures]
 remove_fillers
 global_route -start_incremental
 remove_buffers {*}$removed
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
+  set held {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend held [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name [$bterm getName]_input -net_name [$bterm getName]_input
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
 foreach item $seated {
   lassign $item cell x y
   $cell setLocation $x $y
