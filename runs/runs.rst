@@ -12,18 +12,30 @@ after global routing. The records that follow the table give
 the paths, the causes and the fixes. Areas are the cell area of a synthesis or
 routed netlist, or the die area of a floorplan.
 
-===  =================================  =========  ======  =======  =======  ========  ===  ===========
-No.  Run                                Stage      WNS ps  TNS ps   Hold ps  Overflow  DRC  Area um2
-===  =================================  =========  ======  =======  =======  ========  ===  ===========
-1    Partition, synthesis, depth 24     synthesis  +7      0        --       --        --   3,944 cells
-2    Partition, first placement         placement  +68.0   0        --       --        --   9,602 die
-3    Top, first placement               placement  -2,712  --       --       --        --   162,842 die
-4    Top, test enables fixed (scratch)  placement  -251.7  -23,645  --       --        --   162,842 die
-5    Top, RTL of commit d4b58db         placement  +64.9   0        --       --        --   162,842 die
-6    Partition, routed, sign-off run    sign-off   +151.9  0        +14.1    0         0    5,211 cells
-7    Top, routed, flow reports          route      +45.2   0        +3.9     14        0    162,842 die
-8    Both levels flat, func             flat       +113.0  0        +1.7     --        --   --
-===  =================================  =========  ======  =======  =======  ========  ===  ===========
+===  ==================================  =========  ======  ========  =======  ========  ===  ===========
+No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  Overflow  DRC  Area um2
+===  ==================================  =========  ======  ========  =======  ========  ===  ===========
+1    Partition, synthesis, depth 24      synthesis  +7      0         --       --        --   3,944 cells
+2    Partition, first placement          placement  +68.0   0         --       --        --   9,602 die
+3    Top, first placement                placement  -2,712  --        --       --        --   162,842 die
+4    Top, test enables fixed (scratch)   placement  -251.7  -23,645   --       --        --   162,842 die
+5    Top, RTL of commit d4b58db          placement  +64.9   0         --       --        --   162,842 die
+6    Partition, routed, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211 cells
+7    Top, routed, flow reports           route      +45.2   0         +3.9     14        0    162,842 die
+8    Both levels flat, func              flat       +113.0  0         +1.7     --        --   --
+9    Top s2, views with wires            route      +62.8   0         +5.0     4         0    162,232 die
+10   Top s3, partition clocks delayed    route      +11.5   0         +5.1     4         0    162,232 die
+11   Top s4, every buffer in a region    CTS        -2,512  -953,275  -60.7    --        --   162,232 die
+12   Top s5, chain cells in regions      route      -23.7   -93.1     +5.0     4         0    162,232 die
+13   Top s6, fan-in joined after repair  placement  -884.1  -35,053   --       --        --   162,232 die
+14   Top s7, test muxes kept             route      +65.3   0         +5.0     4         0    162,232 die
+15   Both levels flat, s7, func          flat       +135.0  0         +11.1    --        --   --
+16   Partition rebuilt, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211 cells
+17   Top s7 with the ECO                 eco        +65.3   0         +5.0     --        0    162,232 die
+18   Both levels flat, ECO, func         flat       +135.0  0         +11.1    --        --   --
+19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    162,232 die
+20   Top s7 and ECO, sign-off run        sign-off   --      --        --       --        0    162,232 die
+===  ==================================  =========  ======  ========  =======  ========  ===  ===========
 
 2 Records
 =========
@@ -42,4 +54,21 @@ mutants_first.rst       mutants     New scheduling, credit and merge tests
 partition_route.rst     6           Register file origin grid and M5 straps
 flat_first.rst          8           Partition shift and test-pin budgets, top tree
                                     balance
+top_balance.rst         9 to 15,    Views on the final SPEF, partition clock delay,
+                        17 to 19    transport stages by their pins, test multiplexers
+                                    kept, chain port budget in func mode, ECO of the
+                                    surplus hold buffers and the reset pin
+top_signoff.rst         16, 20      Whole sign-off runs of both levels, the reset
+                                    pin's buffer, make signoff from a clean checkout
 ======================  ==========  ==================================================
+
+3 RTL freeze
+============
+
+The RTL is frozen at commit d4b58db, and the testbench at commit 34bd953. The runs
+since run 9 called for no change of the RTL, because the top's fixes of runs 9 to 17
+lie in the layout flow and the constraints. The die outline is fixed with the
+freeze, with a bounding box of 717.696 x 264.870 um (190,096.1 um2) and an L of
+162,232.1 um2 (Tickhill-SSU Specification, section 7.5). A later change of the RTL
+is made as an ECO, with its patch in eco/ and a sign-off configuration of its own.
+
