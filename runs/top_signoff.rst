@@ -77,8 +77,18 @@ The lines of the checks that had finished are the following.
    PASS  corners      11 of 11 items passed, 4179 s
    OPEN  power        0 of 1 items passed, 4464 s
    OPEN  ir           0 of 1 items passed, 4464 s
+   PASS  exceptions   3 of 3 items passed, 8743 s
+   PASS  clocks       16 of 16 items passed, 8743 s
+   PASS  constrained  19 of 19 items passed, 8743 s
+   PASS  sdc          21 of 21 items passed, 8745 s
+   PASS  routing      6 of 6 items passed, 9065 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ssu_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record were
+routing, levels, goals, faults and record were
 still running, so the run has no verdict and no figures here yet.
 
 2.3 Open items

@@ -12,10 +12,10 @@ times) under the top level `ssu_top`.
 
 The design is **not signed off**. The partition `ssu_channel` gives SIGNOFF PASS.
 The top's whole sign-off run (run 20) had not finished when this was written. Of
-its checks, 23 had passed, power and IR drop were open because they do not run (the
+its checks, 27 had passed, power and IR drop were open because they do not run (the
 locked limits of the top give the register files a macro power, and the register
 files are placed only inside the partitions, see signoff/pending), and routing,
-clocks, the constraint checks, levels and record were still running. Flat timing across both levels closes in both modes at both
+levels and record were still running. Flat timing across both levels closes in both modes at both
 corners, with every partition budget met at all eight instances. The RTL is frozen
 at commit d4b58db, and the die outline with it (runs/runs.rst, section 3). The
 table below gives each target against its measured figure and the run that gave it.
@@ -27,7 +27,7 @@ table below gives each target against its measured figure and the run that gave 
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 16 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | run 16 |
 | Partition hold at FF | slack at least 0 | +14.1 ps | run 16 |
-| Top sign-off | SIGNOFF PASS | not finished: 23 checks passed, power and ir open, 9 running | run 20 (runs/top_signoff.rst) |
+| Top sign-off | SIGNOFF PASS | not finished: 27 checks passed, power and ir open, routing, levels and record running | run 20 (runs/top_signoff.rst) |
 | Top setup at SS, both modes | slack at least 0 | slack check passed, 36 of 36 items | run 20 |
 | Top hold at FF, both modes | slack at least 0 | slack check passed, 36 of 36 items | run 20 |
 | Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | all four sessions pass, setup +135.0 ps, hold +11.1 ps | run 18 (runs/top_balance.rst) |
