@@ -34,7 +34,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 17   Top s7 with the ECO                 eco        +65.3   0         +5.0     --        0    162,232 die
 18   Both levels flat, ECO, func         flat       +135.0  0         +11.1    --        --   --
 19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    162,232 die
-20   Top s7 and ECO, sign-off run        sign-off   --      --        --       --        0    162,232 die
+20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    162,232 die
 ===  ==================================  =========  ======  ========  =======  ========  ===  ===========
 
 2 Records

@@ -47,49 +47,45 @@ Later top runs had the machine to themselves.
 ----------
 
 signoff run signoff/ssu_top.toml -j 10 --record ran on s7 with the final ECO, with
-the partition's report of run 16. It had not finished when this record was written.
-The lines of the checks that had finished are the following.
+the partition's report of run 16. Its lines other than those of passed checks are
+the following.
 
 ::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 73 s
-   PASS  structure    7 of 7 items passed, 77 s
-   PASS  design       14 of 14 items passed, 96 s
-   PASS  equiv        6 of 6 items passed, 157 s
-   PASS  bench        16 of 16 items passed, 170 s
-   PASS  rtl          6 of 6 items passed, 172 s
    N/A   antenna      the kit has no antenna rules
-   PASS  coverage     3 of 3 items passed, 222 s
-   PASS  gatesim      24 of 24 items passed, 421 s
-   PASS  placement    4 of 4 items passed, 422 s
-   PASS  lvs          7 of 7 items passed, 952 s
-   PASS  crossings    5 of 5 items passed, 1047 s
-   PASS  mutants      2 of 2 items passed, 1238 s
-   PASS  grid         7 of 7 items passed, 1382 s
-   PASS  macros       7 of 7 items passed, 1514 s
-   PASS  drc          3 of 3 items passed, 2508 s
-   PASS  parasitics   3 of 3 items passed, 4176 s
-   PASS  electrical   13 of 13 items passed, 4177 s
-   PASS  slack        36 of 36 items passed, 4179 s
-   PASS  corners      11 of 11 items passed, 4179 s
    OPEN  power        0 of 1 items passed, 4464 s
    OPEN  ir           0 of 1 items passed, 4464 s
-   PASS  exceptions   3 of 3 items passed, 8743 s
-   PASS  clocks       16 of 16 items passed, 8743 s
-   PASS  constrained  19 of 19 items passed, 8743 s
-   PASS  sdc          21 of 21 items passed, 8745 s
-   PASS  routing      6 of 6 items passed, 9065 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN ssu_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-routing, levels, goals, faults and record were
-still running, so the run has no verdict and no figures here yet.
+The figures of the run are given in the following table.
+
+============================  ==========
+Figure                        Value
+============================  ==========
+Setup slack, func, SS         +132.5 ps
+Hold slack, func, FF          +11.0 ps
+Setup slack, shift, SS        +5225.0 ps
+Hold slack, shift, FF         +11.0 ps
+Worst hold slack, all scenes  +11.0 ps
+Synthesized cells             39,673
+Placed cells                  80,352
+Utilization                   46.0%
+Wire length                   654,065 um
+Router violations             0
+DRC violations                0
+Lines covered                 99.2%
+Branches covered              97.1%
+Mutants caught                100.0%
+Control mutants caught        85.0%
+Clock skew                    59.1 ps
+Port skew                     27.0 ps
+Clock slew                    39.3 ps
+Timed endpoints               47,224
+============================  ==========
 
 2.3 Open items
 --------------

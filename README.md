@@ -11,11 +11,10 @@ times) under the top level `ssu_top`.
 ![Routed ssu_top with its eight partitions](doc/images/ssu_top.png)
 
 The design is **not signed off**. The partition `ssu_channel` gives SIGNOFF PASS.
-The top's whole sign-off run (run 20) had not finished when this was written. Of
-its checks, 27 had passed, power and IR drop were open because they do not run (the
-locked limits of the top give the register files a macro power, and the register
-files are placed only inside the partitions, see signoff/pending), and routing,
-levels and record were still running. Flat timing across both levels closes in both modes at both
+The top's whole sign-off run ends in SIGNOFF OPEN, because its power and IR drop
+checks do not run: the locked limits of the top give the register files a macro
+power, and the register files are placed only inside the partitions (see
+signoff/pending). Flat timing across both levels closes in both modes at both
 corners, with every partition budget met at all eight instances. The RTL is frozen
 at commit d4b58db, and the die outline with it (runs/runs.rst, section 3). The
 table below gives each target against its measured figure and the run that gave it.
@@ -27,23 +26,23 @@ table below gives each target against its measured figure and the run that gave 
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 16 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | run 16 |
 | Partition hold at FF | slack at least 0 | +14.1 ps | run 16 |
-| Top sign-off | SIGNOFF PASS | not finished: 27 checks passed, power and ir open, routing, levels and record running | run 20 (runs/top_signoff.rst) |
-| Top setup at SS, both modes | slack at least 0 | slack check passed, 36 of 36 items | run 20 |
-| Top hold at FF, both modes | slack at least 0 | slack check passed, 36 of 36 items | run 20 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, power and ir open (signoff/pending) | run 20 (runs/top_signoff.rst) |
+| Top setup at SS, both modes | slack at least 0 | +132.5 ps func, +5225.0 ps shift | run 20 |
+| Top hold at FF, both modes | slack at least 0 | +11.0 ps func, +11.0 ps shift | run 20 |
 | Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | all four sessions pass, setup +135.0 ps, hold +11.1 ps | run 18 (runs/top_balance.rst) |
 | Ingest rate, workload run | at least 3,800 per 1,000 cycles | 3,933 | bench, +test=workload |
 | Credit-loop model, 12 entries, host turnaround 4 | at least 3,900 per 1,000 cycles | 3,929 | make model |
 | Ingress latency to the bank queue | at most 7 edges, equal for all channels | 6 edges, 7 when a bank of the channel is short of credits | bench, +test=streams |
 | Partition cells | planned 26,000, WINDOW_DEPTH 8 to 24 | 26,598 at WINDOW_DEPTH 24 (synthesis) | run 16 |
-| Top cells | planned 16,000, ceiling 32,000 | 39,681 (over the ceiling, synthesis) | run 20 |
+| Top cells | planned 16,000, ceiling 32,000 | 39,673 at synthesis (over the ceiling) | run 20 |
 | Partition utilization | 53% after halos at start | 53.0% at floorplan, 64.6% routed | make place-channel, run 16 |
 | Die outline | L, notch about a third of the width and half the height | 717.696 x 264.870 um box (190,096.1 um2), notch 240.000 x 116.100 um, L 162,232.1 um2 | Tickhill-SSU Specification, section 7.5 |
 | Channels between partitions | at most 10 um | 9.792 um | make channel-widths |
 | SLVT share | at most 35% at each level | 0% partition, 14.6% top | make slvt-share |
 | Partition IR drop | 1% share of the 3% per rail | 0.27% | run 16 |
 | Top and combined IR drop | 2% at the top, 3% per rail in all | not run | signoff/pending |
-| Coverage, all runs | 90% of lines and branches | coverage check passed at both levels | run 20, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | mutants check passed at both levels | run 20 |
+| Coverage, all runs | 90% of lines and branches | 99.2% of lines, 97.1% of branches | run 20, and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100% of mutants, 85% in control | run 20 |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift |
 | Control outputs after reset | none unknown | none unknown | make xcheck |
 
