@@ -790,19 +790,29 @@ Run                    Stimulus and check
                        contents whose writes must leave each bank in the order of the
                        open-row rule, the starvation limit at several values, the
                        youngest-byte merge of a full window of one line, and columns
-                       one bit apart.
+                       one bit apart. Windows of six banks in random arrival order,
+                       and windows of one bank with two hits J and Y of another bank,
+                       J at each position in turn, in which J must be written before
+                       Y.
 +test=credits          Every egress held while every port sends 17 elements into each
                        bank of each channel, then the memory image.
 +test=streams          One port writing addr += 8 into one bank, and two elements of one
                        bank reaching an empty queue with an even head. The SRAM
-                       collision assertion must not fire.
+                       collision assertion must not fire. Then four streams into each
+                       channel in turn, each in a bank of its own, and every port
+                       must have 22% to 28% of the elements over 800 cycles.
 +test=backpressure     Random egress ready, with repeated addresses from one port while
-                       their bank credit is exhausted.
+                       their bank credit is exhausted. Then all ports into one channel
+                       at a time, mostly on one row of each bank, with that egress
+                       held for 100 cycles and then ready 60% to 75% of cycles, so
+                       that selections are made from a full window.
 +test=stall            One egc_ready held low for 2,000 cycles. All ports stall and then
                        resume without loss or reorder.
 +test=badaddr          Addresses with bits [63:34] or [2:0] set mixed into full traffic.
                        All credits return. Elements sent without a credit, some with
-                       such addresses, are counted in OVERFLOW only.
+                       such addresses, are counted in OVERFLOW only. Then 65,600
+                       dropped elements on every port, so that ACCEPTED and DROPPED
+                       carry into their upper 16 bits.
 +test=registers        Register map and reset values, CTRL set-only, hash mask writes
                        ignored while enabled, initial credits once per rst_n, access
                        time within 12 cycles of reg_clk.

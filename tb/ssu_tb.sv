@@ -1260,6 +1260,7 @@ module ssu_tb;
     wait_cycles(800);
     drain("four streams");
     final_checks("streams");
+    share_rounds();
 
     // Pairs into an empty queue
     for (int round = 0; round < 80; round++) begin
@@ -1360,6 +1361,7 @@ module ssu_tb;
     wait_cycles(900);
     drain("notices");
     final_checks("notices");
+    full_window_rounds();
   endtask
 
   // ==========================================================================
@@ -2160,6 +2162,8 @@ module ssu_tb;
     merge_rounds();
     column_rounds();
     pair_rounds();
+    mixed_rounds();
+    isolation_rounds();
     drain("scheduling");
     final_checks("scheduling");
     $display("scheduling: %0d directed writes matched", order_matched);
@@ -2280,6 +2284,7 @@ module ssu_tb;
     foreach (model.dropped[p]) begin
       if (model.dropped[p] == 0) report_error($sformatf("bad addresses: port %0d dropped nothing", p));
     end
+    counter_carry();
   endtask
 
   // ==========================================================================
@@ -2792,6 +2797,231 @@ module ssu_tb;
       bad_percent = 0;
       drain($sformatf("hash round %0d", round));
       final_checks($sformatf("hash round %0d", round));
+    end
+  endtask
+
+  // ==========================================================================
+  // Allocator shares under contention
+  // ==========================================================================
+
+  localparam int SHARE_CYCLES = 800;
+
+  // Four streams into one channel, each in a bank of its own so that bank
+  // credits never bind. Round-robin output pointers then give every port one
+  // grant in four.
+  task automatic share_rounds();
+    longint sent_before [PORTS];
+    longint share       [PORTS];
+    longint total;
+
+    set_ready(READY_ALWAYS);
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      for (int p = 0; p < port_count; p++) begin
+        traffic[p]        = TRAFFIC_STREAM;
+        offer_percent[p]  = 100;
+        stream_channel[p] = channel;
+        stream_bank[p]    = (4 * p + $urandom_range(3)) % BANKS;
+        stream_row[p]     = 16'(16384 + 256 * channel + 64 * p);
+        stream_index[p]   = 0;
+      end
+      wait_cycles(100);
+      foreach (sent[p]) sent_before[p] = sent[p];
+      wait_cycles(SHARE_CYCLES);
+
+      total = 0;
+      foreach (sent[p]) begin
+        share[p] = sent[p] - sent_before[p];
+        total += share[p];
+      end
+      $display("shares: channel %0d took %0d elements, %0d %0d %0d %0d by port",
+               channel, total, share[0], share[1], share[2], share[3]);
+      foreach (share[p]) begin
+        if (100 * share[p] < 22 * total || 100 * share[p] > 28 * total) begin
+          report_error($sformatf("shares: port %0d has %0d of %0d elements into channel %0d",
+                                 p, share[p], total, channel));
+        end
+      end
+    end
+
+    drain("shares");
+    final_checks("shares");
+  endtask
+
+  // ==========================================================================
+  // Counters past their low 16 bits
+  // ==========================================================================
+
+  localparam int COUNTER_EVENTS = 65600;
+
+  function automatic bit every_port_dropped(int count);
+    foreach (model.dropped[p]) begin
+      if (model.dropped[p] < count) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Bad addresses on every port until ACCEPTED and DROPPED carry into their
+  // upper halves
+  task automatic counter_carry();
+    int waited;
+
+    set_ready(READY_ALWAYS);
+    set_traffic(TRAFFIC_RAW);
+    bad_percent = 100;
+    waited = 0;
+    while (!every_port_dropped(COUNTER_EVENTS) && waited < 4 * COUNTER_EVENTS) begin
+      @(posedge clk);
+      waited++;
+    end
+    bad_percent = 0;
+    set_traffic(TRAFFIC_IDLE);
+    if (!every_port_dropped(COUNTER_EVENTS)) begin
+      report_error($sformatf("counters: fewer than %0d drops on a port after %0d cycles",
+                             COUNTER_EVENTS, waited));
+    end
+    drain("counter carry");
+    final_checks("counter carry");
+  endtask
+
+  // ==========================================================================
+  // Full windows with open-row hits
+  // ==========================================================================
+
+  // All ports into one channel at a time, with most of each bank's elements in
+  // one row so that loads hit an open row, and egress slower than ingress so
+  // that selections are made from a full window
+  task automatic full_window_rounds();
+    foreach (private_pool[p]) private_pool[p].delete();
+    pool_percent   = 100;
+    notice_percent = 3;
+    set_traffic(TRAFFIC_UNIFORM);
+
+    for (int channel = 0; channel < channel_count; channel++) begin
+      shared_pool.delete();
+      for (int bank = 0; bank < bank_count; bank++) begin
+        for (int i = 0; i < 16; i++) begin
+          shared_pool.push_back(encode(channel, bank, 16'(40000 + 2 * bank + (i % 4 == 3)),
+                                       6'($urandom_range(63)), 2'($urandom_range(3)), model.masks));
+        end
+      end
+      ready_mode[channel] = READY_NEVER;
+      wait_cycles(100);
+      ready_mode[channel]    = READY_RANDOM;
+      ready_percent[channel] = 60 + 5 * (channel % 4);
+      wait_cycles(1500);
+      ready_mode[channel] = READY_ALWAYS;
+    end
+
+    pool_percent = 0;
+    drain("full windows");
+    final_checks("full windows");
+  endtask
+
+  // ==========================================================================
+  // Held windows of mixed banks
+  // ==========================================================================
+
+  localparam int MIXED_ROUNDS = 40;
+  localparam int MIXED_BANKS  = 6;
+
+  // Each window holds four elements in each of six banks, three of them on the
+  // bank's open row, in a random arrival order that keeps each bank's order.
+  // Most entries then hit when the window is released.
+  task automatic mixed_rounds();
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t lists  [$];
+    element_list_t one;
+    int            picks  [$];
+    logic [15:0]   rows   [2];
+    int            bank;
+
+    for (int round = 0; round < MIXED_ROUNDS; round++) begin
+      for (int ch = 0; ch < channel_count; ch++) filler[ch] = $urandom_range(BANKS - 1);
+      fill_pipeline("mixed", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        picks.delete();
+        for (int b = 0; b < bank_count; b++) begin
+          if (b != filler[ch]) picks.push_back(b);
+        end
+        picks.shuffle();
+        lists.delete();
+        for (int k = 0; k < MIXED_BANKS; k++) begin
+          bank = picks[k];
+          if (row_open[ch][bank]) rows[0] = open_row[ch][bank];
+          else rows[0] = fresh_row(ch, bank);
+          do rows[1] = fresh_row(ch, bank);
+          while (rows[1] == rows[0]);
+          one.delete();
+          for (int i = 0; i < window_count / MIXED_BANKS; i++) begin
+            one.push_back(held(bank, rows[$urandom_range(3) == 0], 6'($urandom_range(63))));
+          end
+          expect_bank(ch, bank, one);
+          lists.push_back(one);
+        end
+        send_list(ch, interleave(lists));
+      end
+
+      wait_sent("mixed");
+      wait_cycles(24);
+      release_window($sformatf("mixed round %0d", round));
+    end
+  endtask
+
+  // Bank A fills the window on one row, except for two hits J and Y of bank B,
+  // J at position 1 to 22 in turn and Y later. Every A entry older than J is
+  // selected while J waits, and none of them may clear J's hit, or Y would be
+  // written before J.
+  task automatic isolation_rounds();
+    int            filler [CHANNELS];
+    element_list_t first  [CHANNELS];
+    element_list_t list   [CHANNELS];
+    element_list_t part;
+    int            picks  [$];
+    int            bank_a;
+    int            bank_b;
+    int            j_at;
+    int            y_at;
+    logic [15:0]   row_a;
+    logic [15:0]   row_b;
+
+    for (int round = 0; round < 2 * (window_count - 2); round++) begin
+      j_at = 1 + round % (window_count - 2);
+      for (int ch = 0; ch < channel_count; ch++) filler[ch] = $urandom_range(BANKS - 1);
+      fill_pipeline("isolation", filler, first);
+
+      for (int ch = 0; ch < channel_count; ch++) begin
+        picks.delete();
+        for (int b = 0; b < bank_count; b++) begin
+          if (b != filler[ch] && row_open[ch][b]) picks.push_back(b);
+        end
+        if (picks.size() == 0) begin
+          for (int b = 0; b < bank_count; b++) if (b != filler[ch]) picks.push_back(b);
+        end
+        bank_b = picks[$urandom_range(picks.size() - 1)];
+        do bank_a = $urandom_range(BANKS - 1);
+        while (bank_a == bank_b || bank_a == filler[ch]);
+        row_a = row_open[ch][bank_a] ? open_row[ch][bank_a] : fresh_row(ch, bank_a);
+        row_b = row_open[ch][bank_b] ? open_row[ch][bank_b] : fresh_row(ch, bank_b);
+        y_at  = j_at + 1 + $urandom_range(window_count - 2 - j_at);
+
+        list[ch].delete();
+        for (int t = 0; t < window_count; t++) begin
+          if (t == j_at || t == y_at) list[ch].push_back(held(bank_b, row_b, 6'(t)));
+          else list[ch].push_back(held(bank_a, row_a, 6'(t)));
+        end
+        part = list[ch].find(element) with (element.bank == bank_a);
+        expect_bank(ch, bank_a, part);
+        part = list[ch].find(element) with (element.bank == bank_b);
+        expect_bank(ch, bank_b, part);
+        send_list(ch, list[ch]);
+      end
+
+      wait_sent("isolation");
+      wait_cycles(24);
+      release_window($sformatf("isolation round %0d", round));
     end
   endtask
 
