@@ -57,3 +57,63 @@ Counter carry event stuck at 0                         Needs a counter past 2^16
 
 The readings in the second table are the project's reasoning from the mutated line,
 not runs.
+
+4 Survivors of the whole runs
+=============================
+
+The top's run 20 left three control survivors and the partition's run 16 one more of
+the same kind, given in the following table with the check that now catches each
+(commit c2976e3). The bench keeps 12 runs, the most that sign-off accepts, so each
+check joined the run that already drives its traffic.
+
+================================================  ==================================
+Survivor                                          New check
+================================================  ==================================
+Allocator output pointer not moved by port 0's    Streams run: each port's share of
+accept of channel 2 (top 90)                      a contended channel, 22% to 28%
+DROPPED[2] upper half never steps (top 107)       Bad-address run: 65,600 drops on
+                                                  every port, then every counter read
+Same-bank bit of entries 6 and 19 reloaded every  Scheduling run: windows of six
+cycle (top 103, u_chan0), and of entries 8 and    banks, and windows of one bank
+16 (partition 97)                                 with two hits J and Y of another
+================================================  ==================================
+
+Each mutated line was first copied into a scratch copy of the RTL, with the design's
+assertions turned into messages as they are absent from a netlist, and the new run
+failed on it at seed 1, as follows.
+
+::
+
+   ERROR shares: port 0 has 800 of 800 elements into channel 2
+   ERROR register 0058 reads 00000040, expected 00010040
+   ERROR egress 0: bank 13 wrote row 0xffff column 23, expected row 0xffff column 20
+   ERROR egress 0: bank 7 wrote row 0xffff column 17, expected row 0xffff column 16
+
+The random window runs alone caught the same-bank mutants only through the hit-bit
+assertion, which a netlist does not carry. A wrong same-bank bit shows at the ports
+only where it clears the hit of the oldest hit of another bank while a younger hit of
+that bank waits, so the isolation rounds build exactly that case, with J at each
+window position in turn.
+
+The function checks were then run again on commit c2976e3 (signoff run --only
+lock,design,bench,mutants,coverage at both levels). Their figures are given in the
+following table.
+
+==========================  ===============  ===============
+Figure                      Top              Partition
+==========================  ===============  ===============
+Mutants caught              100%             93.3%
+Control mutants caught      100%             100%
+Lines covered               99.5%            100%
+Branches covered            97.7%            98.7%
+Bench run time, 12 runs     46.4 s           --
+==========================  ===============  ===============
+
+Two partition survivors remain, both outside the control draw. The reset bypass input
+stuck at 1 resets the partition from the rst_n pin a few cycles before the reset
+pipeline does, which the specification allows, since it bounds only the edge by which
+egress valid is low (Tickhill-SSU Ports and Registers, section 1.3). The clock gate
+of window entry 14 enabled without load_valid loads that entry only while it is
+vacant, because the refill points load_entry at a vacant entry. Both readings are
+reasoning from the RTL, not runs. No run reaches 65,536 discarded elements or
+merged writes, so the upper halves of OVERFLOW and WRITES are not checked.

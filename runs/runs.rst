@@ -35,6 +35,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 18   Both levels flat, ECO, func         flat       +135.0  0         +11.1    --        --   --
 19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    162,232 die
 20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    162,232 die
+21   Both levels, function checks        function   --      --        --       --        --   --
 ===  ==================================  =========  ======  ========  =======  ========  ===  ===========
 
 2 Records
@@ -50,7 +51,8 @@ top_placement.rst       3 to 5      Test enable constraints, free return and off
                                     registers in the RTL
 bench_first.rst         bench       Partition reset latency in the specification,
                                     assertions from the first reset, reset muxes
-mutants_first.rst       mutants     New scheduling, credit and merge tests
+mutants_first.rst       mutants,    New scheduling, credit, merge, share, counter
+                        21          carry and bank isolation tests
 partition_route.rst     6           Register file origin grid and M5 straps
 flat_first.rst          8           Partition shift and test-pin budgets, top tree
                                     balance
@@ -65,7 +67,9 @@ top_signoff.rst         16, 20      Whole sign-off runs of both levels, the rese
 3 RTL freeze
 ============
 
-The RTL is frozen at commit d4b58db, and the testbench at commit 34bd953. The runs
+The RTL is frozen at commit d4b58db. The testbench was frozen with it at commit
+34bd953 and gained the share, counter carry and bank isolation checks at commit
+c2976e3 (runs/mutants_first.rst, section 4), with no change of the RTL. The runs
 since run 9 called for no change of the RTL, because the top's fixes of runs 9 to 17
 lie in the layout flow and the constraints. The die outline is fixed with the
 freeze, with a bounding box of 717.696 x 264.870 um (190,096.1 um2) and an L of

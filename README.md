@@ -41,8 +41,8 @@ table below gives each target against its measured figure and the run that gave 
 | SLVT share | at most 35% at each level | 0% partition, 14.6% top | make slvt-share |
 | Partition IR drop | 1% share of the 3% per rail | 0.27% | run 16 |
 | Top and combined IR drop | 2% at the top, 3% per rail in all | not run | signoff/pending |
-| Coverage, all runs | 90% of lines and branches | 99.2% of lines, 97.1% of branches | run 20, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100% of mutants, 85% in control | run 20 |
+| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | run 21, and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 93.3%, 100% in control | run 21 |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift |
 | Control outputs after reset | none unknown | none unknown | make xcheck |
 
