@@ -36,6 +36,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    162,232 die
 20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    162,232 die
 21   Both levels, function checks        function   --      --        --       --        --   --
+22   Clean clone, make signoff           sign-off   +132.5  0         +11.0    --        0    162,232 die
 ===  ==================================  =========  ======  ========  =======  ========  ===  ===========
 
 2 Records
@@ -60,8 +61,8 @@ top_balance.rst         9 to 15,    Views on the final SPEF, partition clock del
                         17 to 19    transport stages by their pins, test multiplexers
                                     kept, chain port budget in func mode, ECO of the
                                     surplus hold buffers and the reset pin
-top_signoff.rst         16, 20      Whole sign-off runs of both levels, the reset
-                                    pin's buffer, make signoff from a clean checkout
+top_signoff.rst         16, 20,     Whole sign-off runs of both levels, the reset
+                        22          pin's buffer, make signoff from a clean checkout
 ======================  ==========  ==================================================
 
 3 RTL freeze

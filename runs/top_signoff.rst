@@ -100,11 +100,39 @@ scripts/combined_ir, which adds the two levels' drops, fails for want of the top
 3 make signoff from a clean checkout
 ====================================
 
-make signoff was started in a fresh clone of commit 4df6fe2, with four threads a
-stage, beside the runs above. It synthesized the partition, laid it out through its
-views and gave SIGNOFF PASS for the partition (27 passed; the lock check had no
-locked files beside that clone to compare). It then synthesized the top and laid it
-out through the clock tree, and was stopped in the top's route stage to free the
-machine for run 20. An earlier clone, of commit 22988d6, had reached the top's final
-stage the same way. No clean-checkout run has reached the top's sign-off or
-the project's checks yet.
+Run 22 was make signoff SIGNOFF_JOBS=10 in a fresh clone of commit 5951c26, placed
+beside the locked limits so that the lock check compares them, on a machine shared
+only with the bench runs of runs/mutants_first.rst, section 4. It took 180 min 13 s
+of wall time. The partition's flow, views and sign-off took 14 minutes, the top's
+flow 10 minutes, the top's sign-off 2 h 29 min, and the hand-off copy and the
+project's checks the last 7 minutes.
+
+Both levels came out byte-identical to those of runs 16 and 20, which were built in
+the working tree: the synthesized netlists and final DEFs of ssu_channel and ssu_top
+have equal checksums. Both record checks therefore compared and passed. The verdicts
+and the project's checks are the following lines of the run's output.
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ssu_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   OPEN  power        0 of 1 items passed, 2093 s
+   OPEN  ir           0 of 1 items passed, 2093 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN ssu_top (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat_timing func_SS: setup WNS 135.0 ps, hold WNS 25.0 ps, budgets met at all 8 partitions
+   PASS flat_timing func_FF: setup WNS 347.7 ps, hold WNS 11.1 ps, budgets met at all 8 partitions
+   PASS flat_timing shift_SS: setup WNS 5212.4 ps, hold WNS 25.0 ps, budgets met at all 8 partitions
+   PASS flat_timing shift_FF: setup WNS 5602.3 ps, hold WNS 11.1 ps, budgets met at all 8 partitions
+   PASS scan_shift: ssu_channel, 2 of 2 chains intact, 6103 scan flops of the level on chains, 3116 shift cycles, seed 1
+   PASS scan_shift: ssu_top, 20 of 20 chains intact, 10013 scan flops of the level on chains, 3378 shift cycles, seed 1
+   PASS xcheck: no unknown control output after reset in any run
+   PASS slvt_share: 0 of 2 levels over 35% SLVT or not read (fill, decap and tap cells not counted)
+   PASS channel_widths: widest 9.792 um, narrowest 9.792 um, limit 10 um, partition 79.92 x 120.15 um
+   FAIL combined_ir: build/signoff/ssu_top/report.json has no drop for VDD VSS
+
+make signoff therefore ends with an error, on the combined IR check alone, which is
+listed in signoff/pending for the reason given in section 2.3. Every other check of
+the command and of the project passed from the clean checkout. The clone's bench was
+that of commit 5951c26, without the checks of commit c2976e3, which ran separately as
+run 21.

@@ -23,10 +23,11 @@ table below gives each target against its measured figure and the run that gave 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 16 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 22 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | run 16 |
 | Partition hold at FF | slack at least 0 | +14.1 ps | run 16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, power and ir open (signoff/pending) | run 20 (runs/top_signoff.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, power and ir open (signoff/pending) | run 22 (runs/top_signoff.rst) |
+| make signoff from a clean checkout | every level to GDS, the command and the project's checks | both levels rebuilt byte-identical, every check passes except power, ir and combined IR (signoff/pending), 180 min | run 22 |
 | Top setup at SS, both modes | slack at least 0 | +132.5 ps func, +5225.0 ps shift | run 20 |
 | Top hold at FF, both modes | slack at least 0 | +11.0 ps func, +11.0 ps shift | run 20 |
 | Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | all four sessions pass, setup +135.0 ps, hold +11.1 ps | run 18 (runs/top_balance.rst) |
