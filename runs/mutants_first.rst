@@ -117,3 +117,6 @@ of window entry 14 enabled without load_valid loads that entry only while it is
 vacant, because the refill points load_entry at a vacant entry. Both readings are
 reasoning from the RTL, not runs. No run reaches 65,536 discarded elements or
 merged writes, so the upper halves of OVERFLOW and WRITES are not checked.
+
+The new checks also passed on both levels' netlists in run 23, whose gate-level
+runs gave 24 of 24 items at each level (runs/top_signoff.rst, section 4).

@@ -37,6 +37,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    162,232 die
 21   Both levels, function checks        function   --      --        --       --        --   --
 22   Clean clone, make signoff           sign-off   +132.5  0         +11.0    --        0    162,232 die
+23   New checkout, make signoff          sign-off   +132.5  0         +11.0    --        0    162,232 die
 ===  ==================================  =========  ======  ========  =======  ========  ===  ===========
 
 2 Records
@@ -62,7 +63,7 @@ top_balance.rst         9 to 15,    Views on the final SPEF, partition clock del
                                     kept, chain port budget in func mode, ECO of the
                                     surplus hold buffers and the reset pin
 top_signoff.rst         16, 20,     Whole sign-off runs of both levels, the reset
-                        22          pin's buffer, make signoff from a clean checkout
+                        22, 23      pin's buffer, make signoff from a clean checkout
 ======================  ==========  ==================================================
 
 3 RTL freeze

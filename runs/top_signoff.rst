@@ -136,3 +136,57 @@ listed in signoff/pending for the reason given in section 2.3. Every other check
 the command and of the project passed from the clean checkout. The clone's bench was
 that of commit 5951c26, without the checks of commit c2976e3, which ran separately as
 run 21.
+
+4 make signoff with the extended testbench
+==========================================
+
+Run 23 was make signoff SIGNOFF_JOBS=10 at commit 48aa192, in a new checkout whose
+build folder started empty, so that both levels were laid out again and the
+sign-off command ran the testbench of commit c2976e3 on the RTL and on both
+netlists. It took 155 min 12 s of wall time, on a machine that ran nothing else.
+
+Both levels gave the verdicts of run 22. The gate-level runs of the bench, which
+now hold the share, counter carry, full window and bank isolation checks, passed
+at both levels.
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 561 s
+   PASS  mutants      2 of 2 items passed, 676 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS ssu_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  gatesim      24 of 24 items passed, 378 s
+   OPEN  power        0 of 1 items passed, 7091 s
+   OPEN  ir           0 of 1 items passed, 7091 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN ssu_top (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks gave the same lines as in run 22, and combined_ir failed for
+the same reason. The power and ir items now read ``power.macro_mw:
+fakeregfile_128x64 must be a macro of the layout, with a power above zero``. The
+figures that the two levels gave are listed in the following table.
+
+============================  ===============  ===============
+Figure                        Top              Partition
+============================  ===============  ===============
+Setup slack, func, SS         +132.5 ps        +151.9 ps
+Hold slack, func, FF          +11.0 ps         +14.1 ps
+Synthesized cells             39,673           26,598
+Lines covered                 99.5%            100%
+Branches covered              97.7%            98.7%
+Mutants caught                100%             93.3%
+Control mutants caught        100%             100%
+Partition IR drop             --               0.27%
+============================  ===============  ===============
+
+The run's results have the following MD5 checksums, for comparison with later
+rebuilds.
+
+=======================================  ================================
+File                                     MD5
+=======================================  ================================
+build/ssu_channel/synth/ssu_channel.v    d8f2807626d4f4e5c234dcf65c35009e
+build/ssu_channel/final/ssu_channel.def  814b55b9b2acd3a83f4c5d13dfe610db
+build/ssu_top/synth/ssu_top.v            ea33a10c476862d0777fd1a3e983aed7
+build/ssu_top/final/ssu_top.def          db62bbbf9f934ef760b994e16ce364cc
+=======================================  ================================

@@ -23,11 +23,11 @@ table below gives each target against its measured figure and the run that gave 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 22 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 23 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | run 16 |
 | Partition hold at FF | slack at least 0 | +14.1 ps | run 16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, power and ir open (signoff/pending) | run 22 (runs/top_signoff.rst) |
-| make signoff from a clean checkout | every level to GDS, the command and the project's checks | both levels rebuilt byte-identical, every check passes except power, ir and combined IR (signoff/pending), 180 min | run 22 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, power and ir open (signoff/pending) | run 23 (runs/top_signoff.rst) |
+| make signoff from a clean checkout | every level to GDS, the command and the project's checks | every check passes except power, ir and combined IR (signoff/pending); 180 min in run 22, byte-identical to the working tree's build; 155 min in run 23, with the current testbench | runs 22 and 23 |
 | Top setup at SS, both modes | slack at least 0 | +132.5 ps func, +5225.0 ps shift | run 20 |
 | Top hold at FF, both modes | slack at least 0 | +11.0 ps func, +11.0 ps shift | run 20 |
 | Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | all four sessions pass, setup +135.0 ps, hold +11.1 ps | run 18 (runs/top_balance.rst) |
@@ -42,8 +42,8 @@ table below gives each target against its measured figure and the run that gave 
 | SLVT share | at most 35% at each level | 0% partition, 14.6% top | make slvt-share |
 | Partition IR drop | 1% share of the 3% per rail | 0.27% | run 16 |
 | Top and combined IR drop | 2% at the top, 3% per rail in all | not run | signoff/pending |
-| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | run 21, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 93.3%, 100% in control | run 21 |
+| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | runs 21 and 23, and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 93.3%, 100% in control | runs 21 and 23 |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift |
 | Control outputs after reset | none unknown | none unknown | make xcheck |
 
