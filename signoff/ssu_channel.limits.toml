@@ -27,3 +27,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 79.920 x 120.150 um
+max = 9602.4

@@ -1,5 +1,6 @@
 # ssu_top: the subsystem top with eight ssu_channel partitions.
-# Limits of the specification.
+# Limits of the specification. The register files stand only inside the
+# partitions, so their 5 mW each is counted in the partition's own power.
 
 kind = "block"
 kit = "asap7"
@@ -11,9 +12,6 @@ ir_drop_pct = 2.0                # the top's share of the 3% per rail
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_128x64 = 5.0
 
 [[timing.clock]]
 name = "clk"
@@ -74,3 +72,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_ingest_per_kcycle"   # FIGURE ingest_per_kcycle of the workload run
 min = 3800
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 717.696 x 264.870 um box
+max = 190096.2
