@@ -39,7 +39,7 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	$(call flat_session,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$*.log, \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	  FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing)
-	grep -E '^(PASS|FAIL|  |u_chan|Instance|func|shift|parasitics)' $(CHECKS_DIR)/flat_timing/$*.log
+	grep -E '^(PASS|FAIL|  |u_chan|Instance|func|shift|parasitics|Clock|Level|top |whole|Offsets)' $(CHECKS_DIR)/flat_timing/$*.log
 	grep -q '^PASS flat_timing' $(CHECKS_DIR)/flat_timing/$*.log
 
 # ----------------------------------------------------------------------------
@@ -119,6 +119,10 @@ checks-cases:
 	$(call expect_failure,flat_timing_short_period,negative slack, \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \
 	    FLAT_SDC=$(CASES_DIR)/short_period.sdc CHECKS_DIR=$(CASES_DIR))
+	sed -f tests/cases/flat_timing/late_partition_clock.sed constraints/ssu_top.sdc > $(CASES_DIR)/late_partition_clock.sdc
+	$(call expect_failure,flat_timing_late_partition_clock,^FAIL flat_timing func_SS: u_chan3 registers clocked \+[0-9.]+ ps from the top, \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \
+	    FLAT_SDC=$(CASES_DIR)/late_partition_clock.sdc CHECKS_DIR=$(CASES_DIR))
 
 # A scan case changes a copy of the partition's final netlist.
 define scan_case

@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : flat timing of both levels and partition budgets
+# flat_timing.tcl : flat timing, clock offsets and partition budgets
 # ============================================================================
 
 set root [file normalize [file dirname [info script]]/..]
@@ -250,6 +250,30 @@ proc clock_means {instance} {
   return [list [expr {$early_total / $count}] [expr {$late_total / $count}]]
 }
 
+# Rising clock arrival midway between early and late, as the flow's own
+# balance reads it, or "" where the pin has none
+proc mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![timed $early] || ![timed $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc level_of {cell_name} {
+  if {[regexp {^([^/]+)/} $cell_name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc clock_fault {text} {
+  global faults label
+  puts "FAIL flat_timing $label: $text"
+  lappend faults $text
+}
+
 # ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
@@ -433,6 +457,154 @@ if {[catch {
     }
     note [format "%-8s boundary paths: %s ps, clock %.1f early %.1f late, %d pins untimed" $instance \
       [join $summary ", "] $early_clock $late_clock $untimed]
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock insertion and partition offsets
+  # --------------------------------------------------------------------------
+
+  # Func mode only, the mode that the top's tree was balanced in. Shift mode
+  # runs the same tree at 100 MHz.
+  if {$mode eq "func"} {
+    set offset_limit       30.0
+    set regfiles_each      3
+    set regfile_clock_pins {rclk wclk}
+    set levels             [concat top $partitions]
+
+    # Register sinks by level
+    foreach level $levels {
+      dict set sinks $level {}
+      dict set register_pins $level {}
+    }
+    set on_clk {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+      dict set on_clk [get_full_name $pin] 1
+    }
+    set on_reg_clk {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock reg_clk] {
+      dict set on_reg_clk [get_full_name $pin] 1
+    }
+    set unclocked {}
+    set both {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set name [get_full_name $pin]
+      if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+      }
+      if {[dict exists $on_clk $name] && [dict exists $on_reg_clk $name]} {
+        lappend both $name
+        continue
+      }
+      if {[dict exists $on_reg_clk $name]} {
+        continue
+      }
+      if {![dict exists $on_clk $name]} {
+        lappend unclocked $name
+        continue
+      }
+      set level [level_of [get_full_name [get_cells -of_objects $pin]]]
+      if {$level ni $levels} {
+        clock_fault "register clock pin $name lies in no known level"
+        continue
+      }
+      dict lappend sinks $level $pin
+      dict lappend register_pins $level $pin
+    }
+    if {[llength $unclocked]} {
+      clock_fault "[llength $unclocked] registers reached by neither clock, such as [lindex $unclocked 0]"
+    }
+    if {[llength $both]} {
+      clock_fault "[llength $both] registers reached by both clocks, such as [lindex $both 0]"
+    }
+
+    # Register file sinks
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+      set cell_name [get_full_name $cell]
+      set level [level_of $cell_name]
+      if {$level ni $levels} {
+        clock_fault "register file $cell_name lies in no known level"
+        continue
+      }
+      foreach pin_name $regfile_clock_pins {
+        set pin [get_pins -quiet $cell_name/$pin_name]
+        if {$pin eq ""} {
+          clock_fault "register file clock pin $cell_name/$pin_name not found"
+          continue
+        }
+        dict lappend sinks $level $pin
+      }
+    }
+    foreach instance $partitions {
+      set expected [expr {$regfiles_each * [llength $regfile_clock_pins]}]
+      set found [expr {[llength [dict get $sinks $instance]] - [llength [dict get $register_pins $instance]]}]
+      if {$found != $expected} {
+        clock_fault "$instance has $found register file clock pins, not $expected"
+      }
+    }
+
+    # Arrivals
+    note ""
+    note "Clock insertion of clk in ps, midway between early and late, at register and register file pins"
+    note [format "%-8s %6s %8s %8s %8s %8s %8s %6s" Level Sinks Min Mean Max Skew Offset Limit]
+    set whole {}
+    set top_mean ""
+    foreach level $levels {
+      set times {}
+      set missing {}
+      foreach pin [dict get $sinks $level] {
+        set time [mid_arrival $pin]
+        if {$time eq ""} {
+          lappend missing [get_full_name $pin]
+        } else {
+          lappend times $time
+        }
+      }
+      set register_times {}
+      foreach pin [dict get $register_pins $level] {
+        set time [mid_arrival $pin]
+        if {$time ne ""} {
+          lappend register_times $time
+        }
+      }
+      if {[llength $missing]} {
+        clock_fault "$level has [llength $missing] clock pins without an arrival, such as [lindex $missing 0]"
+      }
+      if {![llength $register_times]} {
+        clock_fault "$level has no register with a clock arrival"
+        note [format "%-8s %6d %8s %8s %8s %8s %8s %6s" $level [llength $times] - - - - - -]
+        continue
+      }
+      set whole [concat $whole $times]
+      set low  [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+      if {$level eq "top"} {
+        set top_mean $register_mean
+        note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" $level [llength $times] \
+          $low $mean $high [expr {$high - $low}] - -]
+        continue
+      }
+      if {$top_mean eq ""} {
+        note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6.1f" $level [llength $times] \
+          $low $mean $high [expr {$high - $low}] - $offset_limit]
+        continue
+      }
+      set offset [expr {$register_mean - $top_mean}]
+      note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %+8.1f %6.1f" $level [llength $times] \
+        $low $mean $high [expr {$high - $low}] $offset $offset_limit]
+      if {abs($offset) > $offset_limit} {
+        clock_fault [format "%s registers clocked %+.1f ps from the top's mean, over the %.0f ps limit" \
+          $level $offset $offset_limit]
+      }
+    }
+    if {[llength $whole]} {
+      set low  [tcl::mathfunc::min {*}$whole]
+      set high [tcl::mathfunc::max {*}$whole]
+      note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" whole [llength $whole] $low \
+        [expr {[tcl::mathop::+ {*}$whole] / [llength $whole]}] $high [expr {$high - $low}] - -]
+    }
+    note "Offsets compare the mean over registers alone with the top's register mean."
   }
 
   # --------------------------------------------------------------------------
