@@ -23,7 +23,7 @@ a5c15a4). The run then passed.
 2 Random start
 ==============
 
-tools/poppy_random_start.sh runs test=resets in the four-state simulator from random
+The four-state simulator's random-start script in tools/ runs test=resets from random
 two-state start states. Its first runs failed on the design's own assertions in the
 window, merge, refill and line buffers, which fired in the first nanoseconds, before
 the reset had reached those registers. The bench now turns the design's assertions

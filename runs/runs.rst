@@ -9,36 +9,36 @@ Each run that decided something is listed below with the stage it reached and it
 worst figures at the slow corner (setup and TNS) and the fast corner (hold). A dash
 marks a figure that the stage does not give. Overflow counts the tracks short
 after global routing. The records that follow the table give
-the paths, the causes and the fixes. Areas are the cell area of a synthesis or
-routed netlist, or the die area of a floorplan.
+the paths, the causes and the fixes. Cell area is that of a synthesis or routed
+netlist, and die area that of the floorplan, both in um2.
 
-===  ==================================  =========  ======  ========  =======  ========  ===  ===========
-No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  Overflow  DRC  Area um2
-===  ==================================  =========  ======  ========  =======  ========  ===  ===========
-1    Partition, synthesis, depth 24      synthesis  +7      0         --       --        --   3,944 cells
-2    Partition, first placement          placement  +68.0   0         --       --        --   9,602 die
-3    Top, first placement                placement  -2,712  --        --       --        --   162,842 die
-4    Top, test enables fixed (scratch)   placement  -251.7  -23,645   --       --        --   162,842 die
-5    Top, RTL of commit d4b58db          placement  +64.9   0         --       --        --   162,842 die
-6    Partition, routed, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211 cells
-7    Top, routed, flow reports           route      +45.2   0         +3.9     14        0    162,842 die
-8    Both levels flat, func              flat       +113.0  0         +1.7     --        --   --
-9    Top s2, views with wires            route      +62.8   0         +5.0     4         0    162,232 die
-10   Top s3, partition clocks delayed    route      +11.5   0         +5.1     4         0    162,232 die
-11   Top s4, every buffer in a region    CTS        -2,512  -953,275  -60.7    --        --   162,232 die
-12   Top s5, chain cells in regions      route      -23.7   -93.1     +5.0     4         0    162,232 die
-13   Top s6, fan-in joined after repair  placement  -884.1  -35,053   --       --        --   162,232 die
-14   Top s7, test muxes kept             route      +65.3   0         +5.0     4         0    162,232 die
-15   Both levels flat, s7, func          flat       +135.0  0         +11.1    --        --   --
-16   Partition rebuilt, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211 cells
-17   Top s7 with the ECO                 eco        +65.3   0         +5.0     --        0    162,232 die
-18   Both levels flat, ECO, func         flat       +135.0  0         +11.1    --        --   --
-19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    162,232 die
-20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    162,232 die
-21   Both levels, function checks        function   --      --        --       --        --   --
-22   Clean clone, make signoff           sign-off   +132.5  0         +11.0    --        0    162,232 die
-23   New checkout, make signoff          sign-off   +132.5  0         +11.0    --        0    162,232 die
-===  ==================================  =========  ======  ========  =======  ========  ===  ===========
+===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
+No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  Overflow  DRC  Cell area   Die area
+===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
+1    Partition, synthesis, depth 24      synthesis  +7      0         --       --        --   3,944       --
+2    Partition, first placement          placement  +68.0   0         --       --        --   --          9,602
+3    Top, first placement                placement  -2,712  --        --       --        --   --          162,842
+4    Top, test enables fixed (scratch)   placement  -251.7  -23,645   --       --        --   --          162,842
+5    Top, RTL of commit d4b58db          placement  +64.9   0         --       --        --   --          162,842
+6    Partition, routed, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211       9,602
+7    Top, routed, flow reports           route      +45.2   0         +3.9     14        0    --          162,842
+8    Both levels flat, func              flat       +113.0  0         +1.7     --        --   --          --
+9    Top s2, views with wires            route      +62.8   0         +5.0     4         0    --          162,232
+10   Top s3, partition clocks delayed    route      +11.5   0         +5.1     4         0    --          162,232
+11   Top s4, every buffer in a region    CTS        -2,512  -953,275  -60.7    --        --   --          162,232
+12   Top s5, chain cells in regions      route      -23.7   -93.1     +5.0     4         0    --          162,232
+13   Top s6, fan-in joined after repair  placement  -884.1  -35,053   --       --        --   --          162,232
+14   Top s7, test muxes kept             route      +65.3   0         +5.0     4         0    --          162,232
+15   Both levels flat, s7, func          flat       +135.0  0         +11.1    --        --   --          --
+16   Partition rebuilt, sign-off run     sign-off   +151.9  0         +14.1    0         0    5,211       9,602
+17   Top s7 with the ECO                 eco        +65.3   0         +5.0     --        0    --          162,232
+18   Both levels flat, ECO, func         flat       +135.0  0         +11.1    --        --   --          --
+19   Top s8, port buffers first          route      +10.7   0         +5.2     4         0    --          162,232
+20   Top s7 and ECO, sign-off run        sign-off   +132.5  0         +11.0    0         0    --          162,232
+21   Both levels, function checks        function   --      --        --       --        --   --          --
+22   Clean clone, make signoff           sign-off   +132.5  0         +11.0    --        0    --          162,232
+23   New checkout, make signoff          sign-off   +132.5  0         +11.0    --        0    --          162,232
+===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
 =========
