@@ -261,6 +261,12 @@ package ssu_ref_pkg;
       foreach (lines[key]) lines[key].unretired = 0;
     endfunction
 
+    // Line records after a drain and a final check, so that a long run keeps
+    // its table small
+    function void forget_lines();
+      lines.delete();
+    endfunction
+
     // Counters count until the domain reset acts, so they are cleared at the release.
     function void reset_released();
       clear_registers();

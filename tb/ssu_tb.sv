@@ -223,6 +223,11 @@ module ssu_tb;
   longint      sent              [PORTS];
   stimulus_t   directed          [PORTS][$];
   stimulus_t   forced            [PORTS][$];
+  int          overflow_burst    [PORTS];
+
+  // Events that take every counter past its low half
+  localparam int COUNTER_EVENTS = 65600;
+  localparam int CARRY_STRETCH  = 8192;
 
   // Traffic shape
   int          bad_percent     = 0;
@@ -301,6 +306,15 @@ module ssu_tb;
   // from the second edge that samples it low.
   function automatic bit reset_reached(int edges, int func_edges);
     return (test_mode === 1'b1) ? edges >= 2 : edges >= func_edges;
+  endfunction
+
+  // A write waiting on an egress must still be offered at the next edge,
+  // unless the partition's reset acts at it. That is the fifth edge that
+  // samples rst_n low: the top's registers act at the third (two to three
+  // cycles after the pin) and the partitions two cycles later. In test mode
+  // it is the second.
+  function automatic bit offer_kept(int edges);
+    return edges == 0 || (test_mode !== 1'b1 && edges < 5);
   endfunction
 
   function automatic void note_rst_fall();
@@ -467,6 +481,10 @@ module ssu_tb;
         if (forced[gp].size() > 0) begin
           s    = forced[gp].pop_front();
           send = 1;
+        end else if (overflow_burst[gp] > 0) begin
+          s    = stimulus({$urandom, $urandom}, {$urandom, $urandom}, 8'($urandom), EXPECT_OVERFLOW);
+          send = 1;
+          overflow_burst[gp]--;
         end else if (credits_ready[gp] > 0) begin
           if (directed[gp].size() > 0) begin
             s    = directed[gp].pop_front();
@@ -529,7 +547,7 @@ module ssu_tb;
             report_error($sformatf("egress %0d: valid during or after rst_n before any element",
                                    gc));
           end
-          if (stalled && edges == 0) begin
+          if (stalled) begin
             if (!eg_valid[gc]) begin
               report_error($sformatf("egress %0d: valid dropped before the transfer", gc));
             end else if (eg_data[gc] !== held_data || eg_mask[gc] !== held_mask ||
@@ -546,7 +564,7 @@ module ssu_tb;
             check_order(gc, eg_data[gc], eg_mask[gc], eg_cmd[gc]);
             if (ready_budget[gc] > 0) ready_budget[gc]--;
           end
-          stalled      = eg_valid[gc] && !eg_ready[gc] && edges == 0;
+          stalled      = eg_valid[gc] && !eg_ready[gc] && offer_kept(edges);
           valid_before = eg_valid[gc];
           held_data    = eg_data[gc];
           held_mask    = eg_mask[gc];
@@ -861,7 +879,7 @@ module ssu_tb;
 
   function automatic bit queues_empty();
     foreach (directed[p]) begin
-      if (directed[p].size() > 0 || forced[p].size() > 0) return 0;
+      if (directed[p].size() > 0 || forced[p].size() > 0 || overflow_burst[p] > 0) return 0;
     end
     return 1;
   endfunction
@@ -1033,6 +1051,7 @@ module ssu_tb;
     if (figure < 3800) begin
       report_error($sformatf("workload: %0d elements per 1,000 cycles, below 3,800", figure));
     end
+    write_carry();
 
     drain("workload");
     final_checks("workload");
@@ -1420,6 +1439,7 @@ module ssu_tb;
       report_error($sformatf("stall: STATUS reads %h with egress %0d held and every port stopped",
                              status, held));
     end
+    if (stopped) overflow_carry();
 
     while (cycle < hold_start + 2000) begin
       @(posedge clk);
@@ -2852,11 +2872,23 @@ module ssu_tb;
   // Counters past their low 16 bits
   // ==========================================================================
 
-  localparam int COUNTER_EVENTS = 65600;
-
   function automatic bit every_port_dropped(int count);
     foreach (model.dropped[p]) begin
       if (model.dropped[p] < count) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit every_port_overflowed(int count);
+    foreach (model.overflow[p]) begin
+      if (model.overflow[p] < count) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit every_channel_wrote(int count);
+    foreach (model.writes[c]) begin
+      if (model.writes[c] < count) return 0;
     end
     return 1;
   endfunction
@@ -2882,6 +2914,46 @@ module ssu_tb;
     end
     drain("counter carry");
     final_checks("counter carry");
+  endtask
+
+  // Elements on every port while every input buffer is full, until OVERFLOW
+  // carries into its upper half. Their addresses are random and mostly
+  // illegal, which DROPPED must not count.
+  task automatic overflow_carry();
+    int waited;
+
+    foreach (overflow_burst[p]) overflow_burst[p] = COUNTER_EVENTS;
+    waited = 0;
+    while (!every_port_overflowed(COUNTER_EVENTS) && waited < 2 * COUNTER_EVENTS) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (overflow_burst[p]) overflow_burst[p] = 0;
+    if (!every_port_overflowed(COUNTER_EVENTS)) begin
+      report_error($sformatf("counters: fewer than %0d discards on a port after %0d cycles",
+                             COUNTER_EVENTS, waited));
+    end
+  endtask
+
+  // Uniform traffic until WRITES carries into its upper half on every egress.
+  // The memory image is checked and the model's line table emptied after each
+  // stretch, because the table otherwise grows to every line of every bank.
+  task automatic write_carry();
+    int waited;
+
+    waited = 0;
+    while (!every_channel_wrote(COUNTER_EVENTS) && waited < 4 * COUNTER_EVENTS) begin
+      wait_cycles(CARRY_STRETCH);
+      waited += CARRY_STRETCH;
+      drain("write carry");
+      model.check_final();
+      model.forget_lines();
+      set_traffic(TRAFFIC_UNIFORM);
+    end
+    if (!every_channel_wrote(COUNTER_EVENTS)) begin
+      report_error($sformatf("counters: fewer than %0d writes on an egress after %0d cycles",
+                             COUNTER_EVENTS, waited));
+    end
   endtask
 
   // ==========================================================================
@@ -3057,6 +3129,7 @@ module ssu_tb;
       last_credit_cycle[p] = 0;
       last_send_cycle[p]   = 0;
       sent[p]              = 0;
+      overflow_burst[p]    = 0;
       stream_channel[p]    = 0;
       stream_bank[p]       = 0;
       stream_row[p]        = '0;
@@ -3089,7 +3162,8 @@ module ssu_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     reg_phase_ns = random_fraction(0.5, 9.5);
-    watchdog_us  = (test_name == "regsweep" || test_name == "resets") ? 400.0 : 200.0;
+    watchdog_us  = (test_name == "regsweep" || test_name == "resets" ||
+                    test_name == "workload") ? 400.0 : 200.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed,
              clk_period_ns, reg_period_ns);
