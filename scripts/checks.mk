@@ -5,13 +5,15 @@
 CHECKS_DIR     ?= build/f4_checks
 CHECKS_THREADS ?= 4
 
-# The four-state run stands with the simulator's other scripts in tools/
-XCHECK_RUN ?= $(firstword $(wildcard tools/*_xcheck.sh))
+# The four-state run and the bench case runner stand with the simulator's
+# other scripts in tools/
+XCHECK_RUN     ?= $(firstword $(wildcard tools/*_xcheck.sh))
+BENCH_CASE_RUN ?= $(firstword $(wildcard tools/*_bench_case.sh))
 
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 
 .PHONY: checks flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) scan-shift scan-shift-channel \
-        scan-shift-top xcheck slvt-share channel-widths combined-ir checks-cases
+        scan-shift-top xcheck slvt-share channel-widths combined-ir checks-cases bench-cases
 
 checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir
 
@@ -92,7 +94,7 @@ define expect_failure
 	fi
 endef
 
-checks-cases:
+checks-cases: bench-cases
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,flat_timing_missing_top,^FAIL flat_timing .*not found, \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \
@@ -123,6 +125,16 @@ checks-cases:
 	$(call expect_failure,flat_timing_late_partition_clock,^FAIL flat_timing func_SS: u_chan3 registers clocked \+[0-9.]+ ps from the top, \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \
 	    FLAT_SDC=$(CASES_DIR)/late_partition_clock.sdc CHECKS_DIR=$(CASES_DIR))
+
+# Each bench case changes a copy of the RTL, and its run must fail with the
+# line that the case names.
+bench-cases:
+	test -n "$(BENCH_CASE_RUN)"
+	@failed=0; \
+	for case in tests/cases/bench/*.sed; do \
+	  $(BENCH_CASE_RUN) $$case || failed=1; \
+	done; \
+	exit $$failed
 
 # A scan case changes a copy of the partition's final netlist.
 define scan_case

@@ -14,7 +14,8 @@ export HOME=${HOME:-/tmp}
 # each level's runs
 function_checks() {
   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants,coverage -j 7 --out build/signoff/ci_top &&
-  signoff run signoff/ssu_channel.toml --only lock,design,bench,coverage -j 7 --out build/signoff/ci_channel
+  signoff run signoff/ssu_channel.toml --only lock,design,bench,coverage -j 7 --out build/signoff/ci_channel &&
+  make bench-cases
 }
 
 # Partition through global placement, its equivalence, and early sign-off
