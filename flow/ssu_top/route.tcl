@@ -8,6 +8,7 @@ source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
 source $root/flow/ssu_top/settings.tcl
 source $root/flow/ssu_top/transport.tcl
+source $root/flow/ssu_top/clocks.tcl
 source $root/flow/ssu_top/checks.tcl
 
 set out_dir $design_dir/route
@@ -75,8 +76,15 @@ foreach scene [dict keys $corner_scenes] {
 }
 report_corner_slacks $out_dir/timing_routed.rpt 1
 
+# The clock stage balances the partitions on estimated wires, and once
+# routed the top's registers come out about 50 ps earlier at SS while the
+# partition clock pins gain only half that. Delay buffers ahead of the clk
+# pins are taken out or added before this repair.
 set signatures [net_signatures]
 global_route -start_incremental
+report_partition_clocks $out_dir/partition_clock_routed.rpt $partitions $partition_views
+balance_partition_clocks $partitions $partition_views 0.0 8.0 BUFx4_ASAP7_75t_R 6 \
+  {}
 repair_timing -setup -hold -hold_margin $hold_margin
 join_transport_chains $partitions $transport_cells
 detailed_placement
