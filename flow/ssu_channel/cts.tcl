@@ -79,7 +79,7 @@ report_corner_slacks $out_dir/timing_tree.rpt 1
 # which reads it a few ps worse than the partition alone.
 set hold_margin 10
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -95,7 +95,7 @@ report_corner_slacks $out_dir/timing_tree.rpt 1
 # Timing already counts crosstalk, so the hold margin is kept small.
 set hold_margin 5
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 join_transport_chains $partitions $transport_cells
 detailed_placement
 optimize_mirroring
