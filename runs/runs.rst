@@ -38,6 +38,12 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 21   Both levels, function checks        function   --      --        --       --        --   --          --
 22   Clean clone, make signoff           sign-off   +132.5  0         +11.0    --        0    --          162,232
 23   New checkout, make signoff          sign-off   +132.5  0         +11.0    --        0    --          162,232
+24   Top power and IR, run 23 layouts    power/ir   --      --        --       --        --   --          162,232
+25   Top grid trial, flow of 0ef1a16     power/ir   +3.2    0         +5.2     --        --   --          162,232
+26   Trial flow, partition sign-off run  sign-off   +158.4  0         +15.0    0         0    4,941       9,602
+27   Trial flow, top and flat timing     flat       +125.1  0         +23.8    --        0    --          162,232
+28   Grid alone on run 23 flow, flat     flat       +104.0  0         +29.7    --        0    --          162,232
+29   Run 23 flow rebuilt, sign-off runs  sign-off   +132.5  0         +11.0    --        0    5,211       162,232
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
@@ -63,7 +69,12 @@ top_balance.rst         9 to 15,    Views on the final SPEF, partition clock del
                                     kept, chain port budget in func mode, ECO of the
                                     surplus hold buffers and the reset pin
 top_signoff.rst         16, 20,     Whole sign-off runs of both levels, the reset
-                        22, 23      pin's buffer, make signoff from a clean checkout
+                        22, 23, 29  pin's buffer, make signoff from a clean checkout
+power_ir.rst            24, 25      Corrected limits, causes of the top's drop, wider
+                                    M8 and M9 mesh and M5 in the south band (trial)
+hold_buffers.rst        25 to 28    Hold buffers by class and corner, chain order by
+                                    leaf, no padding, partition clock balance
+                                    (trials, taken back)
 ======================  ==========  ==================================================
 
 3 RTL freeze

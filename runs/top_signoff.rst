@@ -190,3 +190,61 @@ build/ssu_channel/final/ssu_channel.def  814b55b9b2acd3a83f4c5d13dfe610db
 build/ssu_top/synth/ssu_top.v            ea33a10c476862d0777fd1a3e983aed7
 build/ssu_top/final/ssu_top.def          db62bbbf9f934ef760b994e16ce364cc
 =======================================  ================================
+
+5 Corrected limits and the extended bench
+=========================================
+
+The layout flow was taken back to that of run 23 after the trials of
+runs/hold_buffers.rst and runs/power_ir.rst, and both levels were built again from
+synthesis (run 29). The synthesis netlists and final DEFs came out with the MD5
+checksums of section 4. The partition's whole sign-off run then passed, and the top
+ran the checks whose inputs had changed since run 23: the bench, coverage, mutants,
+gate-level runs, power, IR drop, goals and levels (signoff run signoff/ssu_top.toml
+--only lock,design,bench,coverage,mutants,gatesim,power,ir,goals,levels). Its other
+checks were not run again, since the layout is the one that passed them in run 23.
+
+::
+
+   SIGNOFF PASS ssu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  bench        16 of 16 items passed, 136 s
+   PASS  gatesim      24 of 24 items passed, 311 s
+   PASS  power        4 of 4 items passed, 540 s
+   PASS  mutants      2 of 2 items passed, 767 s
+   OPEN  ir           0 of 2 items passed, 1407 s
+           fail drop/VDD: 4.226 % (at most 2), 29.6 mV at load_slew37819 (580.608, 2.43)
+           fail drop/VSS: 5.2224 % (at most 2), 36.6 mV at load_slew35772 (41.796, 2.7)
+   SIGNOFF FAIL ssu_top (not signed off): 8 passed; failed: goals; open: ir; not run: ...
+
+The goals check failed only because the partial run measured no die area. The figures
+are given in the following table.
+
+============================  ===============  ===============
+Figure                        Top              Partition
+============================  ===============  ===============
+Power on the workload         300.1 mW         34.69 mW
+Static IR drop, worst rail    5.22% (over)     0.27%
+Lines covered                 99.5%            100%
+Branches covered              97.7%            98.7%
+Mutants caught                100%             96.7%
+Control mutants caught        100%             100%
+Bench run time, 12 runs       64 s             --
+============================  ===============  ===============
+
+The top's power counts each partition with its own run's 34.69 mW, which rose from
+34.53 mW with the longer bench. The project's checks gave the following lines.
+combined_ir fails on the top's drop, and flat timing at SS fails on the new clock
+figures alone.
+
+::
+
+   FAIL flat_timing func_SS: u_chan7 registers clocked -31.0 ps from the top's mean, over the 30 ps limit
+   PASS flat_timing func_FF: setup WNS 347.7 ps, hold WNS 11.1 ps, budgets met at all 8 partitions
+   PASS flat_timing shift_SS: setup WNS 5212.4 ps, hold WNS 25.0 ps, budgets met at all 8 partitions
+   PASS flat_timing shift_FF: setup WNS 5602.3 ps, hold WNS 11.1 ps, budgets met at all 8 partitions
+   PASS scan_shift: ssu_top, 20 of 20 chains intact, 10013 scan flops of the level on chains
+   PASS xcheck: no unknown control output after reset in any run
+   PASS channel_widths: widest 9.792 um, narrowest 9.792 um, limit 10 um
+   FAIL combined_ir: worst rail 5.497% of the supply, limit 3%
+
+make signoff was not run from a clean checkout after the limits and the bench
+changed.

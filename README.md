@@ -11,26 +11,30 @@ times) under the top level `ssu_top`.
 ![Routed ssu_top with its eight partitions](doc/images/ssu_top.png)
 
 The design is **not signed off**. The partition `ssu_channel` gives SIGNOFF PASS.
-The top's whole sign-off run ends in SIGNOFF OPEN, because its power and IR drop
-checks do not run: the locked limits of the top give the register files a macro
-power, and the register files are placed only inside the partitions (see
-signoff/pending). Flat timing across both levels closes in both modes at both
-corners, with every partition budget met at all eight instances. The RTL is frozen
-at commit d4b58db, and the die outline with it (runs/runs.rst, section 3). The
-table below gives each target against its measured figure and the run that gave it.
+The top's static IR drop is 5.22% on VSS and 4.23% on VDD against its 2% limit, in
+the band below the partitions and at their supply nodes, so ssu_top:ir and the
+combined drop stay open (signoff/pending, runs/power_ir.rst). Flat timing meets every
+partition budget in both modes at both corners, but its clock figures read u_chan7's
+registers 31.0 ps before the top's mean at SS, over the 30 ps limit. A wider supply
+mesh and a balance of the partition clocks on their registers' mean fixed both in
+trial layouts, which did not land because flat timing then left the egress inputs
+over their budgets (runs/hold_buffers.rst). The RTL is frozen at commit d4b58db, and
+the die outline with it (runs/runs.rst, section 3). The table below gives each target
+against its measured figure and the run that gave it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 23 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 29 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +151.9 ps | run 16 |
 | Partition hold at FF | slack at least 0 | +14.1 ps | run 16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, power and ir open (signoff/pending) | run 23 (runs/top_signoff.rst) |
-| make signoff from a clean checkout | every level to GDS, the command and the project's checks | every check passes except power, ir and combined IR (signoff/pending); 180 min in run 22, byte-identical to the working tree's build; 155 min in run 23, with the current testbench | runs 22 and 23 |
+| Top sign-off | SIGNOFF PASS | not signed off: ir fails (signoff/pending); power, bench, gatesim, mutants and coverage pass on the current bench; the other checks passed on the same layout | runs 23 and 29 (runs/top_signoff.rst) |
+| make signoff from a clean checkout | every level to GDS, the command and the project's checks | not run since the limits and the bench changed; run 23 took 155 min, and run 29 rebuilt both layouts byte-identical to it | runs 22, 23 and 29 |
 | Top setup at SS, both modes | slack at least 0 | +132.5 ps func, +5225.0 ps shift | run 20 |
 | Top hold at FF, both modes | slack at least 0 | +11.0 ps func, +11.0 ps shift | run 20 |
-| Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | all four sessions pass, setup +135.0 ps, hold +11.1 ps | run 18 (runs/top_balance.rst) |
+| Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | budgets met in all four sessions, setup +135.0 ps, hold +11.1 ps | run 29 |
+| Flat clock, partition registers against the top's mean | within 30 ps at SS and FF in func | -31.0 to +8.7 ps at SS (u_chan7 over), -10.8 to +2.8 ps at FF; skew 68.8 ps (top) and 62.6 ps (each partition) at SS, insertion 551.6 to 653.9 ps | run 29 |
 | Ingest rate, workload run | at least 3,800 per 1,000 cycles | 3,933 | bench, +test=workload |
 | Credit-loop model, 12 entries, host turnaround 4 | at least 3,900 per 1,000 cycles | 3,929 | make model |
 | Ingress latency to the bank queue | at most 7 edges, equal for all channels | 6 edges, 7 when a bank of the channel is short of credits | bench, +test=streams |
@@ -40,10 +44,13 @@ table below gives each target against its measured figure and the run that gave 
 | Die outline | L, notch about a third of the width and half the height | 717.696 x 264.870 um box (190,096.1 um2), notch 240.000 x 116.100 um, L 162,232.1 um2 | Tickhill-SSU Specification, section 7.5 |
 | Channels between partitions | at most 10 um | 9.792 um | make channel-widths |
 | SLVT share | at most 35% at each level | 0% partition, 14.6% top | make slvt-share |
-| Partition IR drop | 1% share of the 3% per rail | 0.27% | run 16 |
-| Top and combined IR drop | 2% at the top, 3% per rail in all | not run | signoff/pending |
-| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | runs 21 and 23, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 93.3%, 100% in control | runs 21 and 23 |
+| Partition IR drop | 1% share of the 3% per rail | 0.27% | run 29 |
+| Top and combined IR drop | 2% at the top, 3% per rail in all | top 5.22% VSS, 4.23% VDD (over); 1.48% and 1.36% with the trial grid, not landed | runs 29 and 25 (runs/power_ir.rst) |
+| Power on the workload | none stated | 300.1 mW in all: 22.6 mW of top logic and 8 partitions at 34.69 mW, of which 29.2 mW are each partition's register files | run 29 |
+| Hold buffers | halve each level's count | 4,876 partition, 15,827 top (not cut); the trial flow gave 1,406 in the partition and 20,160 at the top | runs 23, 26 and 27 (runs/hold_buffers.rst) |
+| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | run 29, and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 96.7%, 100% in control | run 29 |
+| Bench run time, 12 runs | aim of 40 s on an idle machine | 64 s (missed): the counter carries alone need at least 262,400 cycles a port | run 29 |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift |
 | Control outputs after reset | none unknown | none unknown | make xcheck |
 
