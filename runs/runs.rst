@@ -43,7 +43,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 26   Trial flow, partition sign-off run  sign-off   +158.4  0         +15.0    0         0    4,941       9,602
 27   Trial flow, top and flat timing     flat       +125.1  0         +23.8    --        0    --          162,232
 28   Grid alone on run 23 flow, flat     flat       +104.0  0         +29.7    --        0    --          162,232
-29   Run 23 flow rebuilt, sign-off runs  sign-off   +132.5  0         +11.0    --        0    5,211       162,232
+29   Run 23 flow rebuilt, sign-off runs  sign-off   +132.5  0         +11.0    --        0    --          162,232
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
