@@ -82,7 +82,8 @@ synthesis netlists beside them.
 ## Using the repository
 
 The test command, which continuous integration runs, is `make ci`. It runs the
-sign-off command's lock, design, bench, mutant and coverage checks, synthesizes the
+sign-off command's lock, design, bench, mutant and coverage checks, runs the bench on
+each bad input of tests/cases/bench, which must fail, synthesizes the
 partition and takes it through global placement with the floorplan check, proves its
 placed netlist equal to the RTL, synthesizes the top, and runs the early sign-off
 checks of both levels.
