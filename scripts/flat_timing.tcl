@@ -90,6 +90,11 @@ foreach file [concat $top_netlist $partition_netlist $partition_spef $top_spef $
 }
 file mkdir $report_dir
 
+# A session stopped half way must leave no report of an earlier one behind.
+foreach suffix {"" _clock _setup _hold _boundary} {
+  file delete $report_dir/$label$suffix.rpt
+}
+
 # Fill, decap and tap cells have no pins but would add a million instances
 # to the session, so they are dropped from run-time copies of the netlists.
 proc without_physical_cells {netlist copy} {
@@ -268,10 +273,35 @@ proc level_of {cell_name} {
   return top
 }
 
+# The clock table goes into the summary in func mode alone, and heads the
+# path reports of both modes. Shift mode notes its clock faults there
+# without counting them.
+proc clock_note {text} {
+  global clock_lines mode
+  lappend clock_lines $text
+  if {$mode eq "func"} {
+    note $text
+  }
+}
+
 proc clock_fault {text} {
-  global faults label
+  global faults label mode clock_faults
+  if {$mode ne "func"} {
+    lappend clock_faults "Not checked in shift mode: $text"
+    return
+  }
   puts "FAIL flat_timing $label: $text"
   lappend faults $text
+  lappend clock_faults "FAIL $text"
+}
+
+# Head of a path report, the session's slack and the clock table
+proc report_head {file} {
+  global session_lines clock_lines clock_faults
+  set out [open $file w]
+  puts $out [join [concat $session_lines $clock_lines $clock_faults] "\n"]
+  puts $out ""
+  close $out
 }
 
 # ----------------------------------------------------------------------------
@@ -279,14 +309,20 @@ proc clock_fault {text} {
 # ----------------------------------------------------------------------------
 
 set faults {}
+set clock_lines {}
+set clock_faults {}
 set results [open $report_dir/$label.rpt w]
 if {[catch {
   set setup_wns [ps [sta::worst_slack_cmd max]]
   set setup_tns [ps [sta::total_negative_slack_cmd max]]
   set hold_wns  [ps [sta::worst_slack_cmd min]]
   set hold_tns  [ps [sta::total_negative_slack_cmd min]]
-  note [format "%-8s %-4s setup WNS %8.1f ps  TNS %10.1f ps" $mode $corner $setup_wns $setup_tns]
-  note [format "%-8s %-4s hold  WNS %8.1f ps  TNS %10.1f ps" $mode $corner $hold_wns $hold_tns]
+  set session_lines [list \
+    [format "%-8s %-4s setup WNS %8.1f ps  TNS %10.1f ps" $mode $corner $setup_wns $setup_tns] \
+    [format "%-8s %-4s hold  WNS %8.1f ps  TNS %10.1f ps" $mode $corner $hold_wns $hold_tns]]
+  foreach line $session_lines {
+    note $line
+  }
   if {$setup_wns < 0 || $hold_wns < 0} {
     lappend faults [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
   }
@@ -334,6 +370,7 @@ if {[catch {
   note [format "%-8s %-11s %5s %9s %9s %9s %9s %9s %9s %6s" Instance Group Pins \
     "Out max" Budget "Out min" Budget "Setup" "Hold" Misses]
 
+  set groups {}
   foreach instance $partitions {
     lassign [clock_means $instance] early_clock late_clock
     set boundary [dict create input {setup {} hold {}} output {setup {} hold {}}]
@@ -347,6 +384,8 @@ if {[catch {
           }
         }
       }
+      dict set groups $instance $group [dict create direction $direction pins $pins \
+        budget_max $budget_max budget_min $budget_min outside_max - outside_min - setup - hold -]
       if {![llength $pins]} {
         lappend faults "$instance has no $group pins"
         continue
@@ -439,6 +478,10 @@ if {[catch {
       }
       set group_setup [worst $setup min]
       set group_hold  [worst $hold min]
+      dict set groups $instance $group outside_max [worst $outside_max max]
+      dict set groups $instance $group outside_min [worst $outside_min min]
+      if {$group_setup ne ""} { dict set groups $instance $group setup $group_setup }
+      if {$group_hold ne ""}  { dict set groups $instance $group hold $group_hold }
       foreach check {setup hold} value [list $group_setup $group_hold] {
         dict set boundary $direction $check [concat [dict get $boundary $direction $check] $value]
       }
@@ -463,148 +506,151 @@ if {[catch {
   # Clock insertion and partition offsets
   # --------------------------------------------------------------------------
 
-  # Func mode only, the mode that the top's tree was balanced in. Shift mode
-  # runs the same tree at 100 MHz.
-  if {$mode eq "func"} {
-    set offset_limit       30.0
-    set regfiles_each      3
-    set regfile_clock_pins {rclk wclk}
-    set levels             [concat top $partitions]
+  # Offsets are checked in func mode, the mode that the top's tree was
+  # balanced in. Shift mode runs the same tree at 100 MHz, so there the table
+  # only heads the path reports.
+  set offset_limit       30.0
+  set limit_text         [expr {$mode eq "func" ? [format %.1f $offset_limit] : "-"}]
+  set regfiles_each      3
+  set regfile_clock_pins {rclk wclk}
+  set levels             [concat top $partitions]
 
-    # Register sinks by level
-    foreach level $levels {
-      dict set sinks $level {}
-      dict set register_pins $level {}
+  # Register sinks by level
+  foreach level $levels {
+    dict set sinks $level {}
+    dict set register_pins $level {}
+  }
+  set on_clk {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+    dict set on_clk [get_full_name $pin] 1
+  }
+  set on_reg_clk {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock reg_clk] {
+    dict set on_reg_clk [get_full_name $pin] 1
+  }
+  set unclocked {}
+  set both {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
     }
-    set on_clk {}
-    foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
-      dict set on_clk [get_full_name $pin] 1
+    if {[dict exists $on_clk $name] && [dict exists $on_reg_clk $name]} {
+      lappend both $name
+      continue
     }
-    set on_reg_clk {}
-    foreach pin [all_registers -clock_pins -edge_triggered -clock reg_clk] {
-      dict set on_reg_clk [get_full_name $pin] 1
+    if {[dict exists $on_reg_clk $name]} {
+      continue
     }
-    set unclocked {}
-    set both {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-      set name [get_full_name $pin]
-      if {[get_property [get_cells -of_objects $pin] is_macro]} {
-        continue
-      }
-      if {[dict exists $on_clk $name] && [dict exists $on_reg_clk $name]} {
-        lappend both $name
-        continue
-      }
-      if {[dict exists $on_reg_clk $name]} {
-        continue
-      }
-      if {![dict exists $on_clk $name]} {
-        lappend unclocked $name
-        continue
-      }
-      set level [level_of [get_full_name [get_cells -of_objects $pin]]]
-      if {$level ni $levels} {
-        clock_fault "register clock pin $name lies in no known level"
+    if {![dict exists $on_clk $name]} {
+      lappend unclocked $name
+      continue
+    }
+    set level [level_of [get_full_name [get_cells -of_objects $pin]]]
+    if {$level ni $levels} {
+      clock_fault "register clock pin $name lies in no known level"
+      continue
+    }
+    dict lappend sinks $level $pin
+    dict lappend register_pins $level $pin
+  }
+  if {[llength $unclocked]} {
+    clock_fault "[llength $unclocked] registers reached by neither clock, such as [lindex $unclocked 0]"
+  }
+  if {[llength $both]} {
+    clock_fault "[llength $both] registers reached by both clocks, such as [lindex $both 0]"
+  }
+
+  # Register file sinks
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+    set cell_name [get_full_name $cell]
+    set level [level_of $cell_name]
+    if {$level ni $levels} {
+      clock_fault "register file $cell_name lies in no known level"
+      continue
+    }
+    foreach pin_name $regfile_clock_pins {
+      set pin [get_pins -quiet $cell_name/$pin_name]
+      if {$pin eq ""} {
+        clock_fault "register file clock pin $cell_name/$pin_name not found"
         continue
       }
       dict lappend sinks $level $pin
-      dict lappend register_pins $level $pin
     }
-    if {[llength $unclocked]} {
-      clock_fault "[llength $unclocked] registers reached by neither clock, such as [lindex $unclocked 0]"
+  }
+  foreach instance $partitions {
+    set expected [expr {$regfiles_each * [llength $regfile_clock_pins]}]
+    set found [expr {[llength [dict get $sinks $instance]] - [llength [dict get $register_pins $instance]]}]
+    if {$found != $expected} {
+      clock_fault "$instance has $found register file clock pins, not $expected"
     }
-    if {[llength $both]} {
-      clock_fault "[llength $both] registers reached by both clocks, such as [lindex $both 0]"
-    }
+  }
 
-    # Register file sinks
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"] {
-      set cell_name [get_full_name $cell]
-      set level [level_of $cell_name]
-      if {$level ni $levels} {
-        clock_fault "register file $cell_name lies in no known level"
-        continue
-      }
-      foreach pin_name $regfile_clock_pins {
-        set pin [get_pins -quiet $cell_name/$pin_name]
-        if {$pin eq ""} {
-          clock_fault "register file clock pin $cell_name/$pin_name not found"
-          continue
-        }
-        dict lappend sinks $level $pin
-      }
-    }
-    foreach instance $partitions {
-      set expected [expr {$regfiles_each * [llength $regfile_clock_pins]}]
-      set found [expr {[llength [dict get $sinks $instance]] - [llength [dict get $register_pins $instance]]}]
-      if {$found != $expected} {
-        clock_fault "$instance has $found register file clock pins, not $expected"
+  # Arrivals
+  clock_note ""
+  clock_note "Clock insertion of clk in ps, midway between early and late, at register and register file pins"
+  clock_note [format "%-8s %6s %8s %8s %8s %8s %8s %6s" Level Sinks Min Mean Max Skew Offset Limit]
+  set whole {}
+  set top_mean ""
+  foreach level $levels {
+    set times {}
+    set missing {}
+    foreach pin [dict get $sinks $level] {
+      set time [mid_arrival $pin]
+      if {$time eq ""} {
+        lappend missing [get_full_name $pin]
+      } else {
+        lappend times $time
       }
     }
-
-    # Arrivals
-    note ""
-    note "Clock insertion of clk in ps, midway between early and late, at register and register file pins"
-    note [format "%-8s %6s %8s %8s %8s %8s %8s %6s" Level Sinks Min Mean Max Skew Offset Limit]
-    set whole {}
-    set top_mean ""
-    foreach level $levels {
-      set times {}
-      set missing {}
-      foreach pin [dict get $sinks $level] {
-        set time [mid_arrival $pin]
-        if {$time eq ""} {
-          lappend missing [get_full_name $pin]
-        } else {
-          lappend times $time
-        }
-      }
-      set register_times {}
-      foreach pin [dict get $register_pins $level] {
-        set time [mid_arrival $pin]
-        if {$time ne ""} {
-          lappend register_times $time
-        }
-      }
-      if {[llength $missing]} {
-        clock_fault "$level has [llength $missing] clock pins without an arrival, such as [lindex $missing 0]"
-      }
-      if {![llength $register_times]} {
-        clock_fault "$level has no register with a clock arrival"
-        note [format "%-8s %6d %8s %8s %8s %8s %8s %6s" $level [llength $times] - - - - - -]
-        continue
-      }
-      set whole [concat $whole $times]
-      set low  [tcl::mathfunc::min {*}$times]
-      set high [tcl::mathfunc::max {*}$times]
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-      if {$level eq "top"} {
-        set top_mean $register_mean
-        note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" $level [llength $times] \
-          $low $mean $high [expr {$high - $low}] - -]
-        continue
-      }
-      if {$top_mean eq ""} {
-        note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6.1f" $level [llength $times] \
-          $low $mean $high [expr {$high - $low}] - $offset_limit]
-        continue
-      }
-      set offset [expr {$register_mean - $top_mean}]
-      note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %+8.1f %6.1f" $level [llength $times] \
-        $low $mean $high [expr {$high - $low}] $offset $offset_limit]
-      if {abs($offset) > $offset_limit} {
-        clock_fault [format "%s registers clocked %+.1f ps from the top's mean, over the %.0f ps limit" \
-          $level $offset $offset_limit]
+    set register_times {}
+    foreach pin [dict get $register_pins $level] {
+      set time [mid_arrival $pin]
+      if {$time ne ""} {
+        lappend register_times $time
       }
     }
-    if {[llength $whole]} {
-      set low  [tcl::mathfunc::min {*}$whole]
-      set high [tcl::mathfunc::max {*}$whole]
-      note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" whole [llength $whole] $low \
-        [expr {[tcl::mathop::+ {*}$whole] / [llength $whole]}] $high [expr {$high - $low}] - -]
+    if {[llength $missing]} {
+      clock_fault "$level has [llength $missing] clock pins without an arrival, such as [lindex $missing 0]"
     }
-    note "Offsets compare the mean over registers alone with the top's register mean."
+    if {![llength $register_times]} {
+      clock_fault "$level has no register with a clock arrival"
+      clock_note [format "%-8s %6d %8s %8s %8s %8s %8s %6s" $level [llength $times] - - - - - -]
+      continue
+    }
+    set whole [concat $whole $times]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    if {$level eq "top"} {
+      set top_mean $register_mean
+      clock_note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" $level [llength $times] \
+        $low $mean $high [expr {$high - $low}] - -]
+      continue
+    }
+    if {$top_mean eq ""} {
+      clock_note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" $level [llength $times] \
+        $low $mean $high [expr {$high - $low}] - $limit_text]
+      continue
+    }
+    set offset [expr {$register_mean - $top_mean}]
+    clock_note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %+8.1f %6s" $level [llength $times] \
+      $low $mean $high [expr {$high - $low}] $offset $limit_text]
+    if {$mode eq "func" && abs($offset) > $offset_limit} {
+      clock_fault [format "%s registers clocked %+.1f ps from the top's mean, over the %.0f ps limit" \
+        $level $offset $offset_limit]
+    }
+  }
+  if {[llength $whole]} {
+    set low  [tcl::mathfunc::min {*}$whole]
+    set high [tcl::mathfunc::max {*}$whole]
+    clock_note [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8s %6s" whole [llength $whole] $low \
+      [expr {[tcl::mathop::+ {*}$whole] / [llength $whole]}] $high [expr {$high - $low}] - -]
+  }
+  clock_note "Offsets compare the mean over registers alone with the top's register mean."
+  if {$mode ne "func"} {
+    clock_note "Offsets are checked in func mode only."
   }
 
   # --------------------------------------------------------------------------
@@ -618,6 +664,66 @@ if {[catch {
   close $results
   report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_dir/$label.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_dir/$label.rpt
+
+  # Clock table
+  set out [open $report_dir/${label}_clock.rpt w]
+  puts $out [join [concat [lrange $clock_lines 1 end] $clock_faults] "\n"]
+  close $out
+
+  # Worst paths of the whole design, clocks expanded
+  set path_fields {slew cap fanout}
+  foreach check {setup hold} delay {max min} {
+    report_head $report_dir/${label}_$check.rpt
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded \
+      -fields $path_fields -digits 1 >> $report_dir/${label}_$check.rpt
+  }
+
+  # --------------------------------------------------------------------------
+  # Boundary paths
+  # --------------------------------------------------------------------------
+
+  # The worst setup and hold path through each pin group of each partition,
+  # headed by the group's budget and the outside time measured above. The
+  # boundary report is written last, so that a session which stops early
+  # leaves it missing.
+  set boundary_file $report_dir/${label}_boundary.rpt
+  set partial_file  $boundary_file.part
+  report_head $partial_file
+  set rule [string repeat - 78]
+  foreach instance $partitions {
+    foreach {group direction patterns budget_max budget_min} $budgets {
+      set record [dict get $groups $instance $group]
+      set pins [dict get $record pins]
+      foreach check {setup hold} delay {max min} bound {max min} {
+        set budget  [dict get $record budget_$bound]
+        set outside [dict get $record outside_$bound]
+        set slack   [dict get $record $check]
+        set margin  -
+        if {$outside ne "-"} {
+          set margin  [format %+.1f [expr {$bound eq "max" ? $budget - $outside : $outside - $budget}]]
+          set outside [format %.1f $outside]
+        }
+        if {$slack ne "-"} {
+          set slack [format %.1f $slack]
+        }
+        set out [open $partial_file a]
+        puts $out $rule
+        puts $out "$instance $group $check"
+        puts $out [format "%d %s pins, budget %s %.1f ps, outside %s ps, margin %s ps, worst pin slack %s ps" \
+          [llength $pins] $direction $bound $budget $outside $margin $slack]
+        puts $out $rule
+        if {![llength $pins]} {
+          puts $out "No pins in this group."
+          close $out
+          continue
+        }
+        close $out
+        report_checks -path_delay $delay -through $pins -format full_clock_expanded \
+          -fields $path_fields -digits 1 >> $partial_file
+      }
+    }
+  }
+  file rename -force $partial_file $boundary_file
 
 } message]} {
   give_up "analysis stopped: $message"
