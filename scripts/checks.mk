@@ -45,6 +45,85 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	grep -q '^PASS flat_timing' $(CHECKS_DIR)/flat_timing/$*.log
 
 # ----------------------------------------------------------------------------
+# Flat timing reports and partition budgets for the hand-off
+# ----------------------------------------------------------------------------
+
+FLAT_LABELS   := $(subst -,_,$(FLAT_SESSIONS))
+FLAT_KINDS    := .rpt _clock.rpt _setup.rpt _hold.rpt _boundary.rpt
+FLAT_REPORTS  := $(foreach label,$(FLAT_LABELS),$(addprefix $(label),$(FLAT_KINDS)))
+FLAT_INPUTS   := scripts/flat_timing.tcl constraints/ssu_top.sdc \
+                 $(addprefix build/ssu_top/final/ssu_top.,def v spef) \
+                 $(addprefix build/ssu_channel/final/ssu_channel.,def v spef)
+BUDGET_RUN    ?= RUN
+
+# Eight instances, six pin groups, a setup and a hold path each
+FLAT_BOUNDARY_PATHS := 96
+
+.PHONY: handoff-flat $(addprefix handoff-flat-,$(FLAT_SESSIONS)) handoff-flat-case budget-table-case
+
+# The layouts are compared by date and never made from here, so that a
+# changed layout script cannot start a layout run. A session that reaches
+# its verdict has written all its reports, which go to the hand-off even
+# where its check fails.
+$(addprefix handoff-flat-,$(FLAT_SESSIONS)): handoff-flat-%:
+	@label=$(subst -,_,$*); fresh=1; \
+	for kind in $(FLAT_KINDS); do \
+	  for input in $(FLAT_INPUTS); do \
+	    [ $(CHECKS_DIR)/flat_timing/$$label$$kind -nt $$input ] || fresh=0; \
+	  done; \
+	done; \
+	if [ $$fresh = 1 ]; then \
+	  echo "$$label: reports newer than the layouts, taken as they are"; \
+	elif ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-$* CHECKS_DIR=$(CHECKS_DIR); then \
+	  grep -q -E "^FAIL flat_timing $$label: [0-9]+ faults" $(CHECKS_DIR)/flat_timing/$*.log || exit 1; \
+	  echo "$$label: the flat timing check failed, and its reports are handed off as they stand"; \
+	fi
+
+handoff-flat: $(addprefix handoff-flat-,$(FLAT_SESSIONS))
+	@failed=0; \
+	for report in $(FLAT_REPORTS); do \
+	  [ -s $(CHECKS_DIR)/flat_timing/$$report ] || { echo "FAIL handoff_flat: $$report missing or empty"; failed=1; }; \
+	done; \
+	for label in $(FLAT_LABELS); do \
+	  report=$(CHECKS_DIR)/flat_timing/$${label}_boundary.rpt; \
+	  [ -s $$report ] || continue; \
+	  paths=$$(grep -c -E '^u_chan[0-7] [a-z_]+ (setup|hold)$$' $$report || true); \
+	  [ "$$paths" = $(FLAT_BOUNDARY_PATHS) ] || \
+	    { echo "FAIL handoff_flat: $${label}_boundary.rpt has $$paths of $(FLAT_BOUNDARY_PATHS) path sections"; failed=1; }; \
+	done; \
+	exit $$failed
+	mkdir -p $(HANDOFF_DIR)/flat_timing
+	cp $(addprefix $(CHECKS_DIR)/flat_timing/,$(FLAT_REPORTS)) $(HANDOFF_DIR)/flat_timing/
+	scripts/budget_table --reports $(CHECKS_DIR)/flat_timing --run $(BUDGET_RUN) \
+	  --output $(HANDOFF_DIR)/partition_budgets.rst
+	@for label in $(FLAT_LABELS); do \
+	  verdict=$$(grep -h -E "^(PASS|FAIL) flat_timing $$label: (setup|[0-9]+ faults)" \
+	    $(CHECKS_DIR)/flat_timing/$$(echo $$label | tr _ -).log 2>/dev/null || echo "no verdict in the log of $$label"); \
+	  echo "  $$verdict"; \
+	done
+	@echo "handoff_flat: $(words $(FLAT_REPORTS)) reports in $(HANDOFF_DIR)/flat_timing, budget table in $(HANDOFF_DIR)/partition_budgets.rst"
+
+# Bad inputs of the hand-off and of the budget table, on copies of this
+# build's reports
+checks-cases: handoff-flat-case budget-table-case
+
+handoff-flat-case: $(addprefix handoff-flat-,$(FLAT_SESSIONS))
+	@mkdir -p $(CASES_DIR)/handoff_flat/flat_timing
+	cp $(addprefix $(CHECKS_DIR)/flat_timing/,$(FLAT_REPORTS)) $(CASES_DIR)/handoff_flat/flat_timing/
+	sed -i -f tests/cases/flat_timing/boundary_cut.sed $(CASES_DIR)/handoff_flat/flat_timing/func_SS_boundary.rpt
+	$(call expect_failure,handoff_flat_boundary_cut,^FAIL handoff_flat: func_SS_boundary.rpt has [0-9]+ of, \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-flat \
+	    CHECKS_DIR=$(CASES_DIR)/handoff_flat HANDOFF_DIR=$(CASES_DIR)/handoff_flat/handoff)
+
+budget-table-case: $(addprefix handoff-flat-,$(FLAT_SESSIONS))
+	@mkdir -p $(CASES_DIR)/budget_table
+	cp $(foreach label,$(FLAT_LABELS),$(CHECKS_DIR)/flat_timing/$(label).rpt) $(CASES_DIR)/budget_table/
+	sed -i -f tests/cases/budget_table/missing_instance_row.sed $(CASES_DIR)/budget_table/func_SS.rpt
+	$(call expect_failure,budget_table_missing_row,^FAIL budget_table: .*no line for u_chan5 egress_out, \
+	  scripts/budget_table --reports $(CASES_DIR)/budget_table \
+	    --output $(CASES_DIR)/budget_table/partition_budgets.rst)
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
