@@ -16,7 +16,8 @@ include tools/tools.mk
 include tools/pnr.mk
 include scripts/checks.mk
 include model/model.mk
--include scripts/handoff.mk scripts/sdc.mk tests/proofs/proofs.mk
+include scripts/handoff.mk scripts/sdc.mk
+-include tests/proofs/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -41,7 +42,7 @@ handoff: final-channel views-channel final-top views-top
 	cp build/ssu_channel/views/ssu_channel.lef       $(HANDOFF_DIR)/
 	cp build/ssu_channel/views/ssu_channel_*.lib     $(HANDOFF_DIR)/
 	cp build/ssu_channel/floorplan/pin_order.txt     $(HANDOFF_DIR)/ssu_channel_pin_order.txt
-	cp constraints/ssu_top.sdc constraints/ssu_channel.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory handoff-pins handoff-gds handoff-sdc handoff-flat
 
 # ----------------------------------------------------------------------------
 # Sign-off
