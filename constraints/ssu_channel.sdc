@@ -77,7 +77,7 @@ set_load 10 [all_outputs]
 #   in_*, rst_n,        transport stage register beside the partition,  300     0
 #   cfg_starve_limit    clock to output 115, 30 um and a buffer 65,
 #                       clock 60 (240, margin 60)
-#   eg_ready, eg_pre    die pin 470, south band buffer at 10 fF 62,     600   -10
+#   eg_ready, eg_pre    die pin 470, south band buffer at 10 fF 62,     600   -40
 #                       10 um drop 5, clock 60
 #   free_*              30 um and a buffer 65, transport register       300   -40
 #                       setup 10, clock 60 (135, margin 165)
@@ -92,11 +92,18 @@ set_load 10 [all_outputs]
 #
 # Hold figures are at FF, with 30 ps between the clocks. An input gets its
 # earliest outside arrival less 30 (0 where that is positive), an output the
-# capture register's hold plus 30 less its shortest outside path.
+# capture register's hold plus 30 less its shortest outside path. The egress
+# inputs get 30 ps more. The top times them against this partition's timing
+# view, whose clock path shares no pessimism credit with the die pin's
+# reference register, and asked for up to six hold buffers on each, which
+# took the ready and precharge paths 30 ps over their setup budget at SS.
+# The partition pads them instead, on its own clock tree, where the
+# internal paths have over 100 ps to spare.
 #
 # In shift mode the die pins have 30% of the 10000 ps period outside, and the
 # top's path to a partition pin added 44 to 548 ps in the first flat run, so
-# every partition port gets 40%. In func mode the chain ends of partitions 0
+# every partition port gets 40%. The hold budgets are those of func mode,
+# since the paths and clocks are the same. In func mode the chain ends of partitions 0
 # and 1 lie about 450 um from the test pins (548 ps in the same run), and the
 # chains carry no data, so the test pins get half the period.
 
@@ -121,9 +128,11 @@ if {$mode eq "shift"} {
   set functional_inputs  [concat $element_inputs $egress_inputs]
   set functional_outputs [concat $free_outputs $egress_outputs]
   set_input_delay  {*}$outside -max $test_budget $functional_inputs
-  set_input_delay  {*}$outside -min 0 $functional_inputs
   set_output_delay {*}$outside -max $test_budget $functional_outputs
-  set_output_delay {*}$outside -min 0 $functional_outputs
+  set_input_delay  {*}$outside -min 0 $element_inputs
+  set_input_delay  {*}$outside -min -40 $egress_inputs
+  set_output_delay {*}$outside -min -40 $free_outputs
+  set_output_delay {*}$outside -min -10 $egress_outputs
 } else {
   # Element, reset and configuration from the transport stage
   set_input_delay {*}$outside -max 300 $element_inputs
@@ -131,7 +140,7 @@ if {$mode eq "shift"} {
 
   # Ready and precharge notice through the south band
   set_input_delay {*}$outside -max 600 $egress_inputs
-  set_input_delay {*}$outside -min -10 $egress_inputs
+  set_input_delay {*}$outside -min -40 $egress_inputs
 
   # Free return to the transport stage
   set_output_delay {*}$outside -max 300 $free_outputs

@@ -38,21 +38,21 @@ proc give_up {message} {
 # Outside delay that the partition's constraints allow at each pin group,
 # as max and min in ps from the mean clock arrival at its registers. They
 # repeat constraints/ssu_channel.sdc. The test pins get half the period in
-# func, and in shift every pin gets 40%.
+# func, and in shift every pin gets 40%, with the func hold budgets.
 proc budgets {mode period} {
   set test [expr {($mode eq "shift" ? 0.4 : 0.5) * $period}]
   if {$mode eq "shift"} {
     return [list \
-      element    input  {in_* rst_n cfg_starve_limit*}        $test 0 \
-      egress_in  input  {eg_ready eg_pre*}                    $test 0 \
-      free       output {free_*}                              $test 0 \
-      egress_out output {eg_valid eg_data* eg_mask* eg_cmd*}  $test 0 \
+      element    input  {in_* rst_n cfg_starve_limit*}        $test   0 \
+      egress_in  input  {eg_ready eg_pre*}                    $test -40 \
+      free       output {free_*}                              $test -40 \
+      egress_out output {eg_valid eg_data* eg_mask* eg_cmd*}  $test -10 \
       test_in    input  {test_mode scan_en scan_in*}          $test 0 \
       test_out   output {scan_out*}                           $test 0]
   }
   return [list \
     element    input  {in_* rst_n cfg_starve_limit*}          300   0 \
-    egress_in  input  {eg_ready eg_pre*}                      600 -10 \
+    egress_in  input  {eg_ready eg_pre*}                      600 -40 \
     free       output {free_*}                                300 -40 \
     egress_out output {eg_valid eg_data* eg_mask* eg_cmd*}    600 -10 \
     test_in    input  {test_mode scan_en scan_in*}          $test   0 \
