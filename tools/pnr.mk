@@ -150,7 +150,7 @@ $(TOP_DIR)/cts/ssu_top.odb: flow/ssu_top/cts.tcl flow/ssu_top/clocks.tcl flow/ss
                             $(TOP_LATE) $(TOP_VIEWS) $(TOP_DIR)/place/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/cts/cts.log,SDC=$(TOP_SDC))
 
-$(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(TOP_DIR)/cts/ssu_top.odb
+$(TOP_DIR)/route/ssu_top.odb: flow/ssu_top/route.tcl flow/ssu_top/checks.tcl $(ROUTED_REPAIR_HOOK) $(TOP_DIR)/cts/ssu_top.odb
 	$(call run_stage,$<,$(TOP_DIR)/route/route.log,SDC=$(TOP_SDC))
 	$(call check_floorplan,ssu_top,route,$@,$(TOP_DIR)/route/check.log)
 
