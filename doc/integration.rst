@@ -170,11 +170,41 @@ layer, and the test and repair controller is placed there. The LEF gives the bou
 box as its size, and on each layer its obstructions cover the L and leave the notch
 free, so that the controller can be placed inside the bounding box.
 
+6.2 Supply
+----------
+
 The SSU routes signals up to M7 and carries its supply mesh on M8 and M9. The base die
 feeds the mesh from bumps on a 50 um pitch for each rail. The SSU takes 2% of the
 supply for static IR drop at the top and 1% inside each partition.
 
-6.2 Partition abstract
+The following table gives the top's grid. Each row of M8 or M9 straps alternates VSS
+and VDD, so that each net has one strap every 10 um in both directions.
+
+=========  ===========  ==========  ==========================  ================================
+Layer      Direction    Width       Pitch for each net          Centre of the first strap
+=========  ===========  ==========  ==========================  ================================
+M9         Vertical     2.000 um    10.000 um                   VSS at 4.000 um, VDD at 9.000 um
+M8         Horizontal   2.000 um    10.000 um                   VSS at 4.000 um, VDD at 9.000 um
+M7         Vertical     0.544 um    10.800 um                   VSS at 2.000 um
+M6         Horizontal   0.288 um    5.400 um                    VSS at 0.513 um
+M5         Vertical     0.120 um    5.472 um                    VSS at 0.358 um
+M1, M2     Horizontal   0.018 um    0.540 um, along the rows    VSS at 0.000 um
+=========  ===========  ==========  ==========================  ================================
+
+Each bump lands on a crossing of its own net's M8 and M9 straps. VDD bumps stand at
+x = 9 + 50i and y = 9 + 50j um from the SSU's origin, and VSS bumps half a pitch away
+in both directions, at x = 34 + 50i and y = 34 + 50j um. Every such point on the L
+outside the notch is a bump, 75 for VDD and 60 for VSS, and the rows nearest the south
+edge stand 9 um (VDD) and 34 um (VSS) above it. A base die with another bump grid
+needs the M8 and M9 offsets moved so that the crossings follow it.
+
+The partitions take their supply at their M6 straps, which the top's M7 straps cross
+with via arrays. Under the partitions the south band is fed by M5 straps that stand in
+the gaps between the egress pin columns, one of each net every 16.416 um, so that no
+cell of the band is more than about 8 um of M1 and M2 rail away from a strap. The
+egress pins themselves keep their columns.
+
+6.3 Partition abstract
 ----------------------
 
 ssu_channel is hardened once and placed eight times as u_chan0 to u_chan7, each in
@@ -184,7 +214,7 @@ partition's LEF, Liberty, netlist and SPEF are delivered with the top, and a fla
 timing run at chip level reads the partition netlist and SPEF under each of the eight
 instances.
 
-6.3 Egress pin order
+6.4 Egress pin order
 --------------------
 
 The egress pins of channel c lie on the south edge within the width of u_chanc, and

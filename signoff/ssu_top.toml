@@ -108,38 +108,42 @@ load_ff    = 10
 # Supply bumps
 # ----------------------------------------------------------------------------
 
-# Each rail is fed from base-die bumps on a 50 um grid, one point a bump on
-# the M9 strap under it, VDD and VSS bumps offset by about half a pitch. The
-# points follow the straps of flow/ssu_top/settings.tcl (M9 and M8 every
-# 25 um, VDD 8.2 um and VSS 5.0 um from the origin) and leave out the notch.
+# Each rail is fed from base-die bumps on a 50 um grid, one point a bump,
+# with VSS half a pitch from VDD in x and in y. Every point sits on a
+# crossing of its own net's M8 and M9 straps, which flow/ssu_top/settings.tcl
+# puts every 10 um for each net, VSS centred at 4 um and VDD at 9 um from the
+# origin. The grids start at 9 um for VDD and 34 um for VSS, and every grid
+# point on the die outside the notch is a bump: 75 for VDD, 60 for VSS.
 
 [power]
 sources.VDD = [
-  ["M9", 8.2, 33.2], ["M9", 58.2, 33.2], ["M9", 108.2, 33.2], ["M9", 158.2, 33.2], ["M9", 208.2, 33.2],
-  ["M9", 258.2, 33.2], ["M9", 308.2, 33.2], ["M9", 358.2, 33.2], ["M9", 408.2, 33.2], ["M9", 458.2, 33.2],
-  ["M9", 508.2, 33.2], ["M9", 558.2, 33.2], ["M9", 608.2, 33.2], ["M9", 658.2, 33.2], ["M9", 708.2, 33.2],
-  ["M9", 8.2, 83.2], ["M9", 58.2, 83.2], ["M9", 108.2, 83.2], ["M9", 158.2, 83.2], ["M9", 208.2, 83.2],
-  ["M9", 258.2, 83.2], ["M9", 308.2, 83.2], ["M9", 358.2, 83.2], ["M9", 408.2, 83.2], ["M9", 458.2, 83.2],
-  ["M9", 508.2, 83.2], ["M9", 558.2, 83.2], ["M9", 608.2, 83.2], ["M9", 658.2, 83.2], ["M9", 708.2, 83.2],
-  ["M9", 8.2, 133.2], ["M9", 58.2, 133.2], ["M9", 108.2, 133.2], ["M9", 158.2, 133.2], ["M9", 208.2, 133.2],
-  ["M9", 258.2, 133.2], ["M9", 308.2, 133.2], ["M9", 358.2, 133.2], ["M9", 408.2, 133.2], ["M9", 458.2, 133.2],
-  ["M9", 508.2, 133.2], ["M9", 558.2, 133.2], ["M9", 608.2, 133.2], ["M9", 658.2, 133.2], ["M9", 708.2, 133.2],
-  ["M9", 8.2, 183.2], ["M9", 58.2, 183.2], ["M9", 108.2, 183.2], ["M9", 158.2, 183.2], ["M9", 208.2, 183.2],
-  ["M9", 258.2, 183.2], ["M9", 308.2, 183.2], ["M9", 358.2, 183.2], ["M9", 408.2, 183.2], ["M9", 458.2, 183.2],
-  ["M9", 8.2, 233.2], ["M9", 58.2, 233.2], ["M9", 108.2, 233.2], ["M9", 158.2, 233.2], ["M9", 208.2, 233.2],
-  ["M9", 258.2, 233.2], ["M9", 308.2, 233.2], ["M9", 358.2, 233.2], ["M9", 408.2, 233.2], ["M9", 458.2, 233.2],
+  ["M9", 9.0, 9.0], ["M9", 59.0, 9.0], ["M9", 109.0, 9.0], ["M9", 159.0, 9.0], ["M9", 209.0, 9.0],
+  ["M9", 259.0, 9.0], ["M9", 309.0, 9.0], ["M9", 359.0, 9.0], ["M9", 409.0, 9.0], ["M9", 459.0, 9.0],
+  ["M9", 509.0, 9.0], ["M9", 559.0, 9.0], ["M9", 609.0, 9.0], ["M9", 659.0, 9.0], ["M9", 709.0, 9.0],
+  ["M9", 9.0, 59.0], ["M9", 59.0, 59.0], ["M9", 109.0, 59.0], ["M9", 159.0, 59.0], ["M9", 209.0, 59.0],
+  ["M9", 259.0, 59.0], ["M9", 309.0, 59.0], ["M9", 359.0, 59.0], ["M9", 409.0, 59.0], ["M9", 459.0, 59.0],
+  ["M9", 509.0, 59.0], ["M9", 559.0, 59.0], ["M9", 609.0, 59.0], ["M9", 659.0, 59.0], ["M9", 709.0, 59.0],
+  ["M9", 9.0, 109.0], ["M9", 59.0, 109.0], ["M9", 109.0, 109.0], ["M9", 159.0, 109.0], ["M9", 209.0, 109.0],
+  ["M9", 259.0, 109.0], ["M9", 309.0, 109.0], ["M9", 359.0, 109.0], ["M9", 409.0, 109.0], ["M9", 459.0, 109.0],
+  ["M9", 509.0, 109.0], ["M9", 559.0, 109.0], ["M9", 609.0, 109.0], ["M9", 659.0, 109.0], ["M9", 709.0, 109.0],
+  ["M9", 9.0, 159.0], ["M9", 59.0, 159.0], ["M9", 109.0, 159.0], ["M9", 159.0, 159.0], ["M9", 209.0, 159.0],
+  ["M9", 259.0, 159.0], ["M9", 309.0, 159.0], ["M9", 359.0, 159.0], ["M9", 409.0, 159.0], ["M9", 459.0, 159.0],
+  ["M9", 9.0, 209.0], ["M9", 59.0, 209.0], ["M9", 109.0, 209.0], ["M9", 159.0, 209.0], ["M9", 209.0, 209.0],
+  ["M9", 259.0, 209.0], ["M9", 309.0, 209.0], ["M9", 359.0, 209.0], ["M9", 409.0, 209.0], ["M9", 459.0, 209.0],
+  ["M9", 9.0, 259.0], ["M9", 59.0, 259.0], ["M9", 109.0, 259.0], ["M9", 159.0, 259.0], ["M9", 209.0, 259.0],
+  ["M9", 259.0, 259.0], ["M9", 309.0, 259.0], ["M9", 359.0, 259.0], ["M9", 409.0, 259.0], ["M9", 459.0, 259.0],
 ]
 sources.VSS = [
-  ["M9", 30.0, 55.0], ["M9", 80.0, 55.0], ["M9", 130.0, 55.0], ["M9", 180.0, 55.0], ["M9", 230.0, 55.0],
-  ["M9", 280.0, 55.0], ["M9", 330.0, 55.0], ["M9", 380.0, 55.0], ["M9", 430.0, 55.0], ["M9", 480.0, 55.0],
-  ["M9", 530.0, 55.0], ["M9", 580.0, 55.0], ["M9", 630.0, 55.0], ["M9", 680.0, 55.0], ["M9", 30.0, 105.0],
-  ["M9", 80.0, 105.0], ["M9", 130.0, 105.0], ["M9", 180.0, 105.0], ["M9", 230.0, 105.0], ["M9", 280.0, 105.0],
-  ["M9", 330.0, 105.0], ["M9", 380.0, 105.0], ["M9", 430.0, 105.0], ["M9", 480.0, 105.0], ["M9", 530.0, 105.0],
-  ["M9", 580.0, 105.0], ["M9", 630.0, 105.0], ["M9", 680.0, 105.0], ["M9", 30.0, 155.0], ["M9", 80.0, 155.0],
-  ["M9", 130.0, 155.0], ["M9", 180.0, 155.0], ["M9", 230.0, 155.0], ["M9", 280.0, 155.0], ["M9", 330.0, 155.0],
-  ["M9", 380.0, 155.0], ["M9", 430.0, 155.0], ["M9", 30.0, 205.0], ["M9", 80.0, 205.0],
-  ["M9", 130.0, 205.0], ["M9", 180.0, 205.0], ["M9", 230.0, 205.0], ["M9", 280.0, 205.0], ["M9", 330.0, 205.0],
-  ["M9", 380.0, 205.0], ["M9", 430.0, 205.0], ["M9", 30.0, 255.0], ["M9", 80.0, 255.0],
-  ["M9", 130.0, 255.0], ["M9", 180.0, 255.0], ["M9", 230.0, 255.0], ["M9", 280.0, 255.0], ["M9", 330.0, 255.0],
-  ["M9", 380.0, 255.0], ["M9", 430.0, 255.0],
+  ["M9", 34.0, 34.0], ["M9", 84.0, 34.0], ["M9", 134.0, 34.0], ["M9", 184.0, 34.0], ["M9", 234.0, 34.0],
+  ["M9", 284.0, 34.0], ["M9", 334.0, 34.0], ["M9", 384.0, 34.0], ["M9", 434.0, 34.0], ["M9", 484.0, 34.0],
+  ["M9", 534.0, 34.0], ["M9", 584.0, 34.0], ["M9", 634.0, 34.0], ["M9", 684.0, 34.0], ["M9", 34.0, 84.0],
+  ["M9", 84.0, 84.0], ["M9", 134.0, 84.0], ["M9", 184.0, 84.0], ["M9", 234.0, 84.0], ["M9", 284.0, 84.0],
+  ["M9", 334.0, 84.0], ["M9", 384.0, 84.0], ["M9", 434.0, 84.0], ["M9", 484.0, 84.0], ["M9", 534.0, 84.0],
+  ["M9", 584.0, 84.0], ["M9", 634.0, 84.0], ["M9", 684.0, 84.0], ["M9", 34.0, 134.0], ["M9", 84.0, 134.0],
+  ["M9", 134.0, 134.0], ["M9", 184.0, 134.0], ["M9", 234.0, 134.0], ["M9", 284.0, 134.0], ["M9", 334.0, 134.0],
+  ["M9", 384.0, 134.0], ["M9", 434.0, 134.0], ["M9", 484.0, 134.0], ["M9", 534.0, 134.0], ["M9", 584.0, 134.0],
+  ["M9", 634.0, 134.0], ["M9", 684.0, 134.0], ["M9", 34.0, 184.0], ["M9", 84.0, 184.0], ["M9", 134.0, 184.0],
+  ["M9", 184.0, 184.0], ["M9", 234.0, 184.0], ["M9", 284.0, 184.0], ["M9", 334.0, 184.0], ["M9", 384.0, 184.0],
+  ["M9", 434.0, 184.0], ["M9", 34.0, 234.0], ["M9", 84.0, 234.0], ["M9", 134.0, 234.0], ["M9", 184.0, 234.0],
+  ["M9", 234.0, 234.0], ["M9", 284.0, 234.0], ["M9", 334.0, 234.0], ["M9", 384.0, 234.0], ["M9", 434.0, 234.0],
 ]

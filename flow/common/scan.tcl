@@ -301,3 +301,232 @@ proc remove_dead_drivers {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Scan input pins, and the given output port, reached from a net through
+# buffers and inverter pairs. Returns the pins and the cells passed.
+proc chain_loads {net out_name} {
+  set pins    {}
+  set buffers {}
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_name && !$inverted} {
+        lappend pins $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {$inverted} {
+          error "scan: [$inst getName] takes its scan input inverted"
+        }
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend buffers $inst
+          lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+  }
+  return [list $pins $buffers]
+}
+
+# Flops of one chain in their present order, from the first scan input pin
+proc chain_flops {block in_name out_name} {
+  set net   [port_net $block $in_name]
+  set flops {}
+  while 1 {
+    lassign [chain_loads $net $out_name] pins buffers
+    if {[llength $pins] != 1} {
+      error "scan: chain $in_name branches or breaks after [llength $flops] flops"
+    }
+    set pin [lindex $pins 0]
+    if {[string match {*dbBTerm*} $pin]} {
+      return $flops
+    }
+    set inst [$pin getInst]
+    if {$inst in $flops} {
+      error "scan: chain $in_name loops at [$inst getName]"
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Orders flops so that each clock leaf net is passed once: the nearest
+# unvisited leaf next, and its flops nearest first.
+proc order_by_leaf {flops start} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst [inst_center $inst]]
+  }
+  set here  $start
+  set order {}
+  while {[dict size $groups] > 0} {
+    set best_leaf ""
+    set best_distance 0
+    dict for {leaf members} $groups {
+      foreach member $members {
+        set d [distance $here [lindex $member 1]]
+        if {$best_leaf eq "" || $d < $best_distance} {
+          set best_leaf $leaf
+          set best_distance $d
+        }
+      }
+    }
+    set members [dict get $groups $best_leaf]
+    dict unset groups $best_leaf
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach member $members {
+        set d [distance $here [lindex $member 1]]
+        if {$best_distance < 0 || $d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set member [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order [lindex $member 0]
+      set here [lindex $member 1]
+    }
+  }
+  return $order
+}
+
+# Deletes buffers left without loads, and then those ahead of them.
+proc remove_dead_buffers {nets} {
+  set pending $nets
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach inst $drivers {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} {
+        lappend pending $input
+      }
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The chains are stitched from a placement without timing, and the flops
+# then move. Once the tree is built, each chain is ordered again by clock
+# leaf, so that a hop shares the clock path up to the leaf and needs no hold
+# buffer. The flops of each chain, its ends and its scan ports stay.
+proc reorder_scan_chains {chains scan_in scan_out sync_first_stage} {
+  set block [ord::get_db_block]
+  set crossings_before 0
+  set crossings_after  0
+  foreach chain $chains {
+    set in_name  "$scan_in\[$chain\]"
+    set out_name "$scan_out\[$chain\]"
+    set flops [chain_flops $block $in_name $out_name]
+    set first [lindex $flops 0]
+    set last  [lindex $flops end]
+
+    set previous_leaf ""
+    foreach inst $flops {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_before
+      }
+      set previous_leaf $leaf
+    }
+
+    set order [order_by_leaf $flops [inst_center $first]]
+    set end [expr {[llength $order] - 1}]
+    while {$end >= 0 && [string match $sync_first_stage [[lindex $order $end] getName]]} {
+      incr end -1
+    }
+    set tail  [lindex $order $end]
+    set order [lreplace $order $end $end]
+    lappend order $tail
+
+    # Entry net and the pin that leads to the scan output
+    set entry_net [[$first findITerm SI] getNet]
+    set exit_pins {}
+    foreach iterm [[[$last findITerm QN] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [chain_loads [[[$iterm getInst] findITerm Y] getNet] $out_name] reached
+        if {[llength $reached] == 1 && [string match {*dbBTerm*} [lindex $reached 0]]} {
+          lappend exit_pins $iterm
+        }
+      }
+    }
+    foreach bterm [[[$last findITerm QN] getNet] getBTerms] {
+      if {[$bterm getName] eq $out_name} {
+        lappend exit_pins $bterm
+      }
+    }
+    if {[llength $exit_pins] != 1} {
+      error "scan: chain $chain leaves its last flop on [llength $exit_pins] paths"
+    }
+    set exit_pin [lindex $exit_pins 0]
+
+    set old_nets {}
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    $exit_pin disconnect
+
+    set net $entry_net
+    set previous_leaf ""
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_after
+      }
+      set previous_leaf $leaf
+    }
+    $exit_pin connect $net
+    remove_dead_buffers [lsort -unique $old_nets]
+  }
+  puts "scan: chains ordered by clock leaf, $crossings_before leaf changes before and $crossings_after after"
+}

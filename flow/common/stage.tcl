@@ -10,6 +10,9 @@
 # its own, named by FLOW_HOOK, which each stage sources once the design and
 # constraints are read. Steps that only that tool offers stand in files
 # named by other variables, which a stage sources at that step.
+# Options that the router adds to every hold repair, set by its hook
+set ::hold_repair_options {}
+
 proc source_flow_hook {{variable FLOW_HOOK}} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     uplevel #0 [list source $::env($variable)]

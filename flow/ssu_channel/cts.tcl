@@ -6,6 +6,7 @@ set root [file normalize [file dirname [info script]]/../..]
 source $root/flow/common/kit.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
+source $root/flow/common/scan.tcl
 source $root/flow/ssu_channel/settings.tcl
 
 set out_dir $design_dir/cts
@@ -32,10 +33,12 @@ set macro_clock_pins [detach_macro_clock_pins]
 
 # Sign-off allows 60 ps of clock pin slew at the typical corner. The tree is
 # built to meet it at SS. Its skew is held to 30 ps, about half of the 5% of
-# the period that sign-off allows between a port register and the mean.
+# the period that sign-off allows between a port register and the mean. The
+# tree builder spends up to a tenth of the period on skew for setup unless
+# told not to, and each such skew costs hold buffers on the paths it skews.
 set clock_max_slew 60
 set clock_max_skew 30
-clock_tree_synthesis -max_sink_slew $clock_max_slew -max_skew $clock_max_skew
+clock_tree_synthesis -max_sink_slew $clock_max_slew -max_skew $clock_max_skew -useful_skew 0
 
 # The register files ask 50 ps of hold at their inputs. Their buffers hang
 # one level above the leaves, so they are clocked a buffer earlier than the
@@ -44,6 +47,16 @@ attach_macro_clock_pins $macro_clock_pins 2
 
 estimate_parasitics -placement
 report_clock_tree $out_dir/clock_tree_built.rpt
+
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+
+set chains {}
+foreach {chain port} $scan_chain_domains {
+  lappend chains $chain
+}
+reorder_scan_chains $chains $scan_in_port $scan_out_port $sync_first_stage
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
@@ -66,7 +79,7 @@ report_corner_slacks $out_dir/timing_tree.rpt 1
 # which reads it a few ps worse than the partition alone.
 set hold_margin 10
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -40,7 +40,7 @@ report_corner_slacks $out_dir/timing_global.rpt 1
 set hold_margin 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -45,3 +45,29 @@ read_sdc_checked $sdc_file
 read_spef $design_dir/final/$design.spef
 
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
+
+# Mean clock insertion of the registers
+#
+# The view's clock tree paths span the register files and the gated
+# branches, and their midpoint lies about 19 ps after the registers' mean at
+# SS. The top balances its tree to this mean, taken midway between early and
+# late arrival as flat timing reads it, at the zero input slew of the view.
+set_propagated_clock [all_clocks]
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  set total [expr {$total + ($early + $late) / 2.0}]
+  incr count
+}
+if {$count == 0} {
+  error "views: no register clock pin"
+}
+set clock_file [open $out_dir/${design}_${view}_clock.txt w]
+puts $clock_file [format "register_mean %.2f" [expr {$total / $count}]]
+puts $clock_file "registers $count"
+close $clock_file

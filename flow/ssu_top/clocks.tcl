@@ -45,7 +45,19 @@ proc view_insertion_tables {file} {
   if {$at < 0 || ![regexp -start $at {index_1\("([^"]+)"\)} $text -> index]} {
     error "clocks: $file has no template $template"
   }
-  return [list [split $index ,] [dict get $tables min] [dict get $tables max]]
+
+  # Mean insertion of the partition's registers, written beside the view
+  set clock_file [file rootname $file]_clock.txt
+  if {![file exists $clock_file]} {
+    error "clocks: $clock_file not found"
+  }
+  set in [open $clock_file r]
+  set text [read $in]
+  close $in
+  if {![regexp {register_mean\s+(-?[0-9.]+)} $text -> register_mean]} {
+    error "clocks: $clock_file has no register_mean"
+  }
+  return [list [split $index ,] [dict get $tables min] [dict get $tables max] $register_mean]
 }
 
 proc table_lookup {index values x} {
@@ -102,10 +114,12 @@ proc average {values} {
 # Arrival at a partition's clk pin, its slew, the insertion delay of its
 # timing view at that slew, and their sum, as the latency at its registers
 proc partition_clock {inst scene tables} {
-  lassign $tables index min_table max_table
+  lassign $tables index min_table max_table register_mean
   set pin   [get_pins [$inst getName]/clk]
   set slew  [get_property $pin slew_max]
   set inner [expr {([table_lookup $index $min_table $slew] + [table_lookup $index $max_table $slew]) / 2.0}]
+  set zero  [expr {([table_lookup $index $min_table 0.0] + [table_lookup $index $max_table 0.0]) / 2.0}]
+  set inner [expr {$inner - $zero + $register_mean}]
   set at    [rise_arrival $pin $scene]
   return [list $at $slew $inner [expr {$at + $inner}]]
 }
@@ -151,4 +165,150 @@ proc report_partition_clocks {file partitions views} {
   }
   close $out
   return $summary
+}
+
+# ----------------------------------------------------------------------------
+# Balance on routed wires
+# ----------------------------------------------------------------------------
+
+# A delay buffer leaves by handing its loads to its input net.
+proc drop_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Offset of each partition's registers from the top's register mean, as the
+# midpoint of its offsets at SS and FF, so that the partitions are centred
+# between the corners.
+proc partition_offsets {partitions views} {
+  set offsets {}
+  foreach scene {ss ff} {
+    dict set means $scene [average [scene_arrivals [top_register_clock_pins] $scene]]
+    dict set tables $scene [view_insertion_tables [dict get $views $scene]]
+  }
+  foreach inst [find_block_instances $partitions] {
+    set sum 0.0
+    foreach scene {ss ff} {
+      set latency [lindex [partition_clock $inst $scene [dict get $tables $scene]] 3]
+      set sum [expr {$sum + $latency - [dict get $means $scene]}]
+    }
+    dict set offsets [$inst getName] [expr {$sum / 2.0}]
+  }
+  return $offsets
+}
+
+# Each late partition gives up delay buffers ahead of its clk pin while its
+# centred offset stays within the tolerance of the aim. Each early one gains
+# buffers of the given cell beside its pin, one at a time, timed again with
+# the given estimate after each, up to the limit. The delay buffers are then
+# held, since timing repair resized them as data cells.
+proc balance_partition_clocks {partitions views aim tolerance buffer limit estimate} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  foreach cell [get_cells -quiet ${partitions}_clock_delay*] {
+    [$block findInst [get_full_name $cell]] setDoNotTouch 0
+  }
+  dict for {name offset} [partition_offsets $partitions $views] {
+    set offset [expr {$offset - $aim}]
+    set start  $offset
+    set dropped 0
+    set delays {}
+    foreach cell [get_cells -quiet ${name}_clock_delay*] {
+      set cell_name [get_full_name $cell]
+      set delay 0.0
+      foreach scene {ss ff} {
+        set delay [expr {$delay + ([rise_arrival [get_pins $cell_name/Y] $scene] \
+                                 - [rise_arrival [get_pins $cell_name/A] $scene]) / 2.0}]
+      }
+      lappend delays [list $cell_name $delay]
+    }
+    foreach item [lsort -real -index 1 $delays] {
+      lassign $item cell delay
+      if {$offset <= $tolerance || $offset - $delay < -$tolerance} {
+        break
+      }
+      drop_clock_buffer $cell
+      set offset [expr {$offset - $delay}]
+      incr dropped
+    }
+
+    set added 0
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    while {$offset < -$tolerance && $added < $limit} {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/clk] -location $location \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      {*}$estimate
+      set offset [expr {[dict get [partition_offsets $name $views] $name] - $aim}]
+      incr added
+    }
+    puts [format "clocks: %s %+.1f ps from the aim of %+.1f ps, %d delay buffers, %d dropped, %d added, now %+.1f ps" \
+      $name $start $aim [llength $delays] $dropped $added $offset]
+  }
+  foreach cell [get_cells -quiet ${partitions}_clock_delay*] {
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Delay buffer sizing
+# ----------------------------------------------------------------------------
+
+# A delay buffer steps a partition's clock by about 30 ps at SS and 15 at
+# FF, which leaves up to half a step either side of the aim. Each
+# partition's last delay buffer then takes the size and threshold voltage
+# that bring its worst offset of SS and FF nearest the top's mean.
+proc size_partition_clocks {partitions views masters} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  foreach scene {ss ff} {
+    dict set means $scene [average [scene_arrivals [top_register_clock_pins] $scene]]
+    dict set tables $scene [view_insertion_tables [dict get $views $scene]]
+  }
+  foreach inst [find_block_instances $partitions] {
+    set name  [$inst getName]
+    set cells [lsort [lmap cell [get_cells -quiet ${name}_clock_delay*] {get_full_name $cell}]]
+    if {[llength $cells] == 0} {
+      puts "clocks: $name has no delay buffer to size"
+      continue
+    }
+    set buffer [$block findInst [lindex $cells end]]
+    $buffer setDoNotTouch 0
+    set best_master ""
+    set best_worst  1e9
+    foreach master_name $masters {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "clocks: no cell $master_name"
+      }
+      $buffer swapMaster $master
+      set worst 0.0
+      foreach scene {ss ff} {
+        set latency [lindex [partition_clock $inst $scene [dict get $tables $scene]] 3]
+        set offset  [expr {$latency - [dict get $means $scene]}]
+        dict set offsets $scene $offset
+        set worst [expr {max($worst, abs($offset))}]
+      }
+      if {$worst < $best_worst} {
+        set best_worst  $worst
+        set best_master $master_name
+        set best_offsets $offsets
+      }
+    }
+    $buffer swapMaster [$db findMaster $best_master]
+    $buffer setDoNotTouch 1
+    puts [format "clocks: %s delay buffer %s as %s, %+.1f ps at SS, %+.1f ps at FF" \
+      $name [$buffer getName] $best_master [dict get $best_offsets ss] [dict get $best_offsets ff]]
+  }
 }

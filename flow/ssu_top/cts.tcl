@@ -6,6 +6,7 @@ set root [file normalize [file dirname [info script]]/../..]
 source $root/flow/common/kit.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
+source $root/flow/common/scan.tcl
 source $root/flow/ssu_top/settings.tcl
 source $root/flow/ssu_top/transport.tcl
 source $root/flow/ssu_top/clocks.tcl
@@ -39,10 +40,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The partitions' clock pins are sinks with the insertion delay of their
 # timing views, so the trunk reaches them that much ahead of the top's
-# registers. Slew and skew are held to sign-off's 60 ps and 30 ps.
+# registers. Slew and skew are held to sign-off's 60 ps and 30 ps. Without
+# -useful_skew 0 the tree builder spent up to a tenth of the period on skew
+# for setup, which spread the top's registers over 40 to 180 ps from one
+# partition view to the next and cost hold buffers on every skewed path.
 set clock_max_slew 60
 set clock_max_skew 30
-clock_tree_synthesis -max_sink_slew $clock_max_slew -max_skew $clock_max_skew
+clock_tree_synthesis -max_sink_slew $clock_max_slew -max_skew $clock_max_skew -useful_skew 0
 
 estimate_parasitics -placement
 report_clock_tree $out_dir/clock_tree_built.rpt
@@ -52,31 +56,26 @@ report_partition_clocks $out_dir/partition_clock_built.rpt $partitions $partitio
 # Partition clock delay
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves the partitions' registers 30 to 50 ps ahead of the
-# top's, so every egress output took hold buffers against the top's mean.
-# Buffers ahead of each partition's clk pin bring its registers within the
-# tolerance of that mean at SS.
-set delay_buffer    BUFx4_ASAP7_75t_R
-set delay_tolerance 8.0
-set delay_limit     6
-set top_mean        [average [scene_arrivals [top_register_clock_pins] ss]]
-set view_tables     [view_insertion_tables [dict get $partition_views ss]]
-foreach inst [find_block_instances $partitions] {
-  set name [$inst getName]
-  set added 0
-  while 1 {
-    set offset [expr {[lindex [partition_clock $inst ss $view_tables] 3] - $top_mean}]
-    if {$offset >= -$delay_tolerance || $added == $delay_limit} {
-      break
-    }
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/clk] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "clocks: %s behind %d delay buffers, %+.1f ps from the top's mean" $name $added $offset]
-}
+# Buffers ahead of a partition's clk pin bring its registers within the
+# tolerance of the aim, centred between SS and FF. Once routed, the
+# partitions' registers come out about 22 ps later against the top's than
+# on these estimates, so they are aimed that much early here. Aimed late,
+# the hold repair below padded the element inputs for clocks that the route
+# stage then took back.
+balance_partition_clocks $partitions $partition_views -22.0 8.0 BUFx4_ASAP7_75t_R 6 \
+  {estimate_parasitics -placement}
+estimate_parasitics -placement
 report_partition_clocks $out_dir/partition_clock_delayed.rpt $partitions $partition_views
+
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+
+set chains {}
+foreach {chain port} $scan_chain_domains {
+  lappend chains $chain
+}
+reorder_scan_chains $chains $scan_in_port $scan_out_port $sync_first_stage
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
@@ -96,7 +95,7 @@ report_corner_slacks $out_dir/timing_tree.rpt 1
 # Timing already counts crosstalk, so the hold margin is kept small.
 set hold_margin 5
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 join_transport_chains $partitions $transport_cells
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,7 @@ source $root/flow/common/kit.tcl
 source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
 source $root/flow/ssu_top/settings.tcl
+source $root/flow/ssu_top/clocks.tcl
 source $root/flow/ssu_top/checks.tcl
 
 set out_dir $design_dir/eco
@@ -150,6 +151,91 @@ foreach partition [find_block_instances $partitions] {
 puts "eco: [llength $surplus] surplus hold buffers on $paths egress paths"
 
 # ----------------------------------------------------------------------------
+# Hold buffers elsewhere
+# ----------------------------------------------------------------------------
+
+# Hold repair ran on estimated wires and clocks, and left most buffered ends
+# 20 to 40 ps above the margin at FF once routed. Every chain of hold
+# buffers on a one-load path into a register, a partition or a port gives up
+# buffers in the same way, while the hold slack at that end stays above the
+# margin. Chains into logic are kept, since two of them can lie on one path
+# and would each count the same slack.
+proc hold_chain {head} {
+  set cells [list $head]
+  set net [[$head findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "INPUT"} {
+        lappend loads $other
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      if {[llength $loads] > 0} {
+        return {}
+      }
+      return [list [get_ports [[lindex [$net getBTerms] 0] getName]] $cells]
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![string match hold* [$inst getName]]} {
+      if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        return {}
+      }
+      return [list [get_pins [$inst getName]/[[$load getMTerm] getName]] $cells]
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return {}
+}
+
+set taken [dict create]
+foreach name $surplus {
+  dict set taken $name 1
+}
+set chains 0
+set chain_surplus 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || [dict exists $taken $name]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set driver [net_driver $input_net]
+  if {$driver ne "" && [string match hold* [$driver getName]]} {
+    continue
+  }
+  set chain [hold_chain $inst]
+  if {$chain eq ""} {
+    continue
+  }
+  lassign $chain end cells
+  set slack [get_property $end slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    continue
+  }
+  set spare [expr {$slack - $hold_keep}]
+  foreach cell $cells {
+    if {[dict exists $taken [$cell getName]]} {
+      continue
+    }
+    set delay [buffer_delay $cell]
+    if {$delay <= $spare} {
+      lappend surplus [$cell getName]
+      dict set taken [$cell getName] 1
+      set spare [expr {$spare - $delay}]
+      incr chain_surplus
+    }
+  }
+  incr chains
+}
+puts "eco: $chain_surplus surplus hold buffers on $chains other chains"
+
+# ----------------------------------------------------------------------------
 # Free return paths
 # ----------------------------------------------------------------------------
 
@@ -248,6 +334,11 @@ set signatures [net_signatures]
 remove_fillers
 global_route -start_incremental
 remove_buffers {*}$removed
+
+# The route stage sized the delay buffers ahead of the partitions' clk pins
+# before their own wires were routed, and those wires put up to 27 ps more
+# into a partition's clock. They are sized again on the route's extraction.
+size_partition_clocks $partitions $partition_views $clock_delay_masters
 foreach bterm $unbuffered {
   set net [$bterm getNet]
   set held {}

@@ -148,17 +148,33 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # grid cross them and take vias at a wider cut pitch, which the V6 spacing
 # rule needs.
 define_pdn_grid -name partitions -macro -default -voltage_domains CORE \
-  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+  -halo [list $partition_halo $pdn_band_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# M5 straps under a partition in the south band would take tracks from the
-# egress pins and serve no cell there. M5 is closed over those spans while
-# the grid is built, and opened again for the router.
+# Under a partition, the south band is fed by the M5 straps that stand in
+# gaps between its egress columns on M5 (settings.tcl, Power grid). Each M5
+# column is closed from the die edge to the partition while the grid is
+# built, which drops the other straps there, and opened again for the pins
+# and the router.
+set m5_layer [[ord::get_db_tech] findLayer M5]
 set keepouts {}
 foreach item $slots {
-  set box [[lindex $item 1] getBBox]
-  lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [$box xMin] 0 [$box xMax] [$box yMin]]
+  set inst   [lindex $item 1]
+  set bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    if {[$box yMin] != $bottom} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq $m5_layer} {
+          lappend keepouts [odb::dbObstruction_create $block $m5_layer \
+            [$box xMin] 0 [$box xMax] $bottom]
+        }
+      }
+    }
+  }
 }
 pdngen
 foreach keepout $keepouts {

@@ -8,6 +8,7 @@ source $root/flow/common/stage.tcl
 source $root/flow/common/timing.tcl
 source $root/flow/ssu_top/settings.tcl
 source $root/flow/ssu_top/transport.tcl
+source $root/flow/ssu_top/clocks.tcl
 source $root/flow/ssu_top/checks.tcl
 
 set out_dir $design_dir/route
@@ -47,7 +48,7 @@ report_corner_slacks $out_dir/timing_global.rpt 1
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 join_transport_chains $partitions $transport_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_repair.rpt
@@ -75,9 +76,18 @@ foreach scene [dict keys $corner_scenes] {
 }
 report_corner_slacks $out_dir/timing_routed.rpt 1
 
+# The clock stage balances the partitions on estimated wires, and once
+# routed the top's registers come out about 50 ps earlier at SS while the
+# partition clock pins gain only half that. Delay buffers ahead of the clk
+# pins are taken out or added before this repair.
 set signatures [net_signatures]
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+report_partition_clocks $out_dir/partition_clock_routed.rpt $partitions $partition_views
+balance_partition_clocks $partitions $partition_views 0.0 8.0 BUFx4_ASAP7_75t_R 6 \
+  {}
+size_partition_clocks $partitions $partition_views $clock_delay_masters
+report_partition_clocks $out_dir/partition_clock_sized.rpt $partitions $partition_views
+repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
 join_transport_chains $partitions $transport_cells
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $out_dir/congestion_eco.rpt
@@ -86,6 +96,11 @@ remove_changed_wires $signatures
 
 detailed_route -output_drc $out_dir/drc_eco.rpt -verbose 1 -spread_off_track
 check_route_clean $out_dir/drc_eco.rpt
+
+# The repair above runs on the extraction from before it, so its own changes
+# are timed again. Where the router offers a repair on extracted wires, the
+# hook runs it to the same margin.
+source_flow_hook ROUTED_REPAIR_HOOK
 
 # ----------------------------------------------------------------------------
 # Antennas

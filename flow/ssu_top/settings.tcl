@@ -98,11 +98,19 @@ set pin_length      0.432
 # Power grid
 # ----------------------------------------------------------------------------
 
+# Offsets place the centre of the first strap, which is VSS.
 set pdn_rail_width   0.018
+
+# The M5 pitch is 12 2/3 egress pin pitches (0.432 um), so the straps step
+# through the three positions that the partition pitch gives the egress
+# columns, and the spacing puts VDD on the same three. Every third strap of
+# each net under a partition then stands in a gap between M5 columns, with
+# its via pads clear of the M3 columns. The offset selects that gap.
 set pdn_m5_width     0.120
-set pdn_m5_spacing   0.072
-set pdn_m5_pitch     5.400
-set pdn_m5_offset    0.300
+set pdn_m5_spacing   0.168
+set pdn_m5_pitch     5.472
+set pdn_m5_offset    0.358
+
 set pdn_m6_width     0.288
 set pdn_m6_spacing   0.096
 set pdn_m6_pitch     5.400
@@ -111,14 +119,22 @@ set pdn_m7_width     0.544
 set pdn_m7_spacing   0.544
 set pdn_m7_pitch     10.800
 set pdn_m7_offset    2.000
-set pdn_m8_width     1.600
-set pdn_m8_spacing   1.600
-set pdn_m8_pitch     25.000
-set pdn_m8_offset    5.000
-set pdn_m9_width     1.600
-set pdn_m9_spacing   1.600
-set pdn_m9_pitch     25.000
-set pdn_m9_offset    5.000
+
+# M8 and M9 carry no signals. Their straps are as wide as the rules allow,
+# 10 um apart for each net, VDD 5 um after VSS. The supply bumps sit on
+# same-net crossings of these straps (signoff/ssu_top.toml, [power]).
+set pdn_m8_width     2.000
+set pdn_m8_spacing   3.000
+set pdn_m8_pitch     10.000
+set pdn_m8_offset    4.000
+set pdn_m9_width     2.000
+set pdn_m9_spacing   3.000
+set pdn_m9_pitch     10.000
+set pdn_m9_offset    4.000
+
+# The grid keeps one row clear below a partition instead of the placement
+# halo's two, so that the band's M5 straps reach the VDD rail at the halo.
+set pdn_band_halo    0.270
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -126,6 +142,19 @@ set pdn_m9_offset    5.000
 
 set signal_layers  M2-M7
 set clock_layers   M4-M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Sizes and threshold voltages that the delay buffers ahead of the
+# partitions' clk pins may take, in steps of a few ps
+set clock_delay_masters {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+  foreach vt {R L SL} {
+    lappend clock_delay_masters BUFx${size}_ASAP7_75t_$vt
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan
