@@ -48,17 +48,18 @@ handoff: final-channel views-channel final-top views-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top bench ci
 
 # The partition's whole run comes first, because the top's levels check
 # reads it.
 signoff-channel: final-channel views-channel
-	signoff run signoff/ssu_channel.toml -j $(SIGNOFF_JOBS) --out build/signoff/ssu_channel
+	signoff run signoff/ssu_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ssu_channel
 
 signoff-top: signoff-channel final-top
-	signoff run signoff/ssu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/ssu_top
+	signoff run signoff/ssu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ssu_top
 
 signoff: signoff-top handoff
 	$(MAKE) checks
