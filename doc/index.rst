@@ -16,8 +16,10 @@ specification.rst   Tickhill-SSU Specification        Architecture, floorplan,
 design_review.rst   Tickhill-SSU Design Review        Findings of the plan review
                                                       and changes made in the RTL,
                                                       with covering tests
-integration.rst     Tickhill-SSU Integration Notes    Connections, bring-up and
-                                                      hand-off views
+integration.rst     Tickhill-SSU Integration Notes    Connections, bring-up, pins,
+                                                      clocks, partition budgets,
+                                                      hand-off constraints and
+                                                      views
 models.rst          Tickhill-SSU Protocol Models      Murphi models of the messages
                                                       and the select pipeline, and
                                                       the credit-loop model

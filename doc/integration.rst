@@ -204,37 +204,410 @@ the gaps between the egress pin columns, one of each net every 16.416 um, so tha
 cell of the band is more than about 8 um of M1 and M2 rail away from a strap. The
 egress pins themselves keep their columns.
 
+Power and static drop: see the README's targets table.
+
 6.3 Partition abstract
 ----------------------
 
 ssu_channel is hardened once and placed eight times as u_chan0 to u_chan7, each in
 orientation R0, in one row along the south edge at a pitch of 89.712 um. A mirrored
 placement is not allowed, because it would reverse the egress pin order. The
-partition's LEF, Liberty, netlist and SPEF are delivered with the top, and a flat
-timing run at chip level reads the partition netlist and SPEF under each of the eight
-instances.
+partition's LEF, Liberty, netlist and SPEF are delivered with the top (section 11).
 
-6.4 Egress pin order
+6.4 Egress pins
+---------------
+
+The egress pins of channel c lie on the south edge under u_chanc and drop straight
+from the partition through the band of port buffers, so the controller of channel c
+should be placed south of u_chanc. The origin of channel c lies c x 89.712 um east of
+the die's west edge, and u_chanc stands 4.896 um east of it. Each die pin stands
+directly under the partition pin that drives or receives it, on the same layer. The
+pins of every channel therefore have the same offsets from the channel's origin, the
+same layers and the same widths. Die pin egc_B carries bit B of channel c (eg3_data[17],
+for example).
+
+The 335 pins of a channel fill three groups along its 89.712 um, as given in the
+following table (run 33). Offsets are pin centres from the channel's origin.
+
+==================  =====  ==========================================================
+Offset (um)         Pins   Bits, from west to east
+==================  =====  ==========================================================
+8.793 to 39.660     144    mask[0] to mask[15] and data[0] to data[127], each mask bit
+                           ahead of the eight data bits of its byte
+39.897 to 49.833    47     valid, ready, pre[0] to pre[4], cmd[0] to cmd[39]
+50.028 to 80.937    144    mask[16] to mask[31] and data[128] to data[255], in the same
+                           pattern
+==================  =====  ==========================================================
+
+The first 8.793 um and the last 8.775 um of each channel hold no pin. The pins
+alternate between M3 and M5, starting on M3 with mask[0], so 168 pins are on M3 and
+167 on M5. Centres are 0.195 um and 0.237 um apart in turn. egc_ready and egc_pre[4:0]
+are inputs, and the other 329 pins are outputs. Every signal pin of the SSU is 0.432 um
+deep with its outer side on the die edge, and is 0.018 um wide on M3, 0.024 um on M4
+and M5, and 0.032 um on M6.
+
+6.5 Host side pins
+------------------
+
+The ingress pins lie on the north edge west of the notch, with rst_n and clk among
+them and the test pins next to the notch. The register pins, reg_clk and reg_rst_n lie
+on the west edge. The pin placer puts each pin within its region of the floorplan, so
+the bits of a bus do not follow one another along the edge, and the ingress pins of the
+four ports are interleaved. The spans are given in the following table (run 33).
+Positions on the north edge are measured from the die's west edge, and positions on the
+west edge from its south edge.
+
+==========================  =====  =====  =====================  ==========
+Interface                   Pins   Edge   Position (um)          Layers
+==========================  =====  =====  =====================  ==========
+ing0 to ing3                552    North  284.697 to 388.332     M3, M5
+rst_n                       1      North  356.625                M3
+clk                         1      North  358.860                M5
+test_mode, scan_en,         42     North  417.708 to 477.081     M3, M5
+scan_in, scan_out
+reg_* with reg_clk and      85     West   124.304 to 164.076     M4, M6
+reg_rst_n
+==========================  =====  =====  =====================  ==========
+
+clk stands at the middle of the north edge, above the middle of the partition row. The
+test pins lie in the 60 um west of the notch, whose west side is at 477.696 um. On the
+west edge, reg_wdata[31:16] and reg_addr[1:0] lie between 124.304 and 125.772 um, and
+the other register pins between 158.864 and 164.076 um. The supply pins VDD and VSS
+are not listed.
+
+6.6 Pin tables
+--------------
+
+``make handoff`` writes the pin tables of the following table to build/handoff. The
+ssu_top tables are read from the final top DEF, and the partition's pin order is copied
+from its floorplan. Each CSV table is also written as an .rst file of the same name
+with the same rows. In the CSV files the lines that begin with # name the generator and
+the DEF, and give the origin and the units, and a header row names the columns.
+
+===============================  ===================================================
+File                             Contents
+===============================  ===================================================
+ssu_top_egress_pins.csv          Egress pins of one channel, in order of offset
+ssu_top_ingress_pins.csv         Pins of ing0 to ing3
+ssu_top_register_pins.csv        reg_* pins with reg_clk and reg_rst_n, and rst_n
+ssu_top_clock_test_pins.csv      clk, test_mode, scan_en, scan_in and scan_out
+ssu_channel_pin_order.txt        Egress pins of the partition, with their offsets
+                                 from its west edge
+===============================  ===================================================
+
+The egress table is written only when all eight channels match channel 0. The
+generator fails, and writes no table, when a pin of any channel differs from channel 0
+in offset, layer, width, length, edge or direction, or when a pin is missing.
+
+7 Clocks and resets
+===================
+
+7.1 Insertion delay
+-------------------
+
+The insertion delay of clk and reg_clk runs from the clock pin, driven by the
+constraints' driving cell (BUFx2_ASAP7_75t_R), to the clock pins of the registers and
+register files. It is taken on the rising edge, midway between the early and the late
+arrival, and the chip's clock tree can balance its own sinks against it. For a
+partition instance the figures are the arrival at its clk pin plus the earliest and
+the latest insertion of the partition's timing view, and the mean is the midpoint of
+the two. The ssu_channel rows give the partition alone, from its clk pin. The register
+files are the three in each partition, with two clock pins each, and the top has none
+of its own. The delays measured on run 33 are given in the following table, in ps.
+
+=======  ===========  ==============  =====  =====================  =====================  =====================
+Clock    Level        Sinks           Count  SS min / mean / max    TT min / mean / max    FF min / mean / max
+=======  ===========  ==============  =====  =====================  =====================  =====================
+clk      ssu_top      Registers        9940  570.9 / 602.0 / 628.0  413.9 / 436.0 / 455.2  320.6 / 340.4 / 356.2
+clk      ssu_top      u_chan0                555.8 / 597.5 / 639.3  407.8 / 435.8 / 463.9  322.0 / 342.4 / 362.7
+clk      ssu_top      u_chan1                555.6 / 597.3 / 639.0  407.5 / 435.6 / 463.7  321.8 / 342.1 / 362.4
+clk      ssu_top      u_chan2                556.3 / 598.0 / 639.7  409.6 / 437.7 / 465.8  324.6 / 344.9 / 365.2
+clk      ssu_top      u_chan3                555.9 / 597.6 / 639.4  409.3 / 437.3 / 465.4  324.3 / 344.6 / 364.9
+clk      ssu_top      u_chan4                554.7 / 596.5 / 638.2  407.9 / 436.0 / 464.1  323.4 / 343.7 / 364.0
+clk      ssu_top      u_chan5                558.5 / 600.3 / 642.0  412.3 / 440.3 / 468.4  327.8 / 348.1 / 368.4
+clk      ssu_top      u_chan6                544.5 / 586.2 / 628.0  402.4 / 430.5 / 458.6  319.6 / 339.9 / 360.2
+clk      ssu_top      u_chan7                544.2 / 585.9 / 627.6  402.1 / 430.1 / 458.2  319.3 / 339.6 / 359.9
+clk      ssu_channel  Registers        6106  236.2 / 273.5 / 304.3  169.8 / 196.7 / 215.6  132.1 / 153.0 / 165.3
+clk      ssu_channel  Register files      6  235.8 / 244.2 / 250.2  169.5 / 176.2 / 181.5  131.8 / 137.2 / 141.9
+reg_clk  ssu_top      Registers          73  226.0 / 226.4 / 226.7  165.2 / 165.6 / 166.0  130.3 / 130.7 / 131.1
+=======  ===========  ==============  =====  =====================  =====================  =====================
+
+7.2 Partition clock balance
+---------------------------
+
+The partitions' clocks are balanced on the mean arrival at their registers, which must
+lie within 30 ps of the mean over the top's registers. The flat timing check measures
+this in func mode from both netlists and SPEFs, with the register files left out of
+the partition's mean. Shift mode runs the same tree at 100 MHz and is not checked. The
+offsets of run 33 are given in the following table, in ps, against a top register mean
+of 602.0 ps at SS and 340.4 ps at FF. A negative offset means that the instance's
+registers are clocked earlier than the top's.
+
+========  =======  =======
+Instance  SS       FF
+========  =======  =======
+u_chan0     -3.1     +5.5
+u_chan1     -3.4     +5.3
+u_chan2     -2.7     +8.1
+u_chan3     -3.0     +7.7
+u_chan4     -4.2     +6.8
+u_chan5     -0.5    +11.2
+u_chan6    -14.4     +3.0
+u_chan7    -14.8     +2.7
+========  =======  =======
+
+7.3 Resets
+----------
+
+rst_n and reg_rst_n are asynchronous at the pins. Each enters a two-flop synchronizer
+of its own clock, and acts directly on the registers in test mode (section 5). The
+constraints bound each reset path inside the SSU to one period of its clock, without
+clock latency and without a hold check, so in func mode the base die needs no timing
+relation between a reset and its clock.
+
+8 Partition budgets
+===================
+
+ssu_channel is timed on its own against a budget at each pin group, which is the part
+of the clock period that the path outside the partition may take. The top is laid out
+so that each of the eight placed instances meets these budgets, and the flat timing
+run of the whole SSU checks that they do.
+
+8.1 Pin groups
+--------------
+
+The partition's pins fall into the groups of the following table.
+
+==========  =========  ==============================================
+Group       Direction  Ports
+==========  =========  ==============================================
+element     input      in_*, rst_n, cfg_starve_limit
+egress_in   input      eg_ready, eg_pre
+free        output     free_valid, free_bank
+egress_out  output     eg_valid, eg_data, eg_mask, eg_cmd
+test_in     input      test_mode, scan_en, scan_in
+test_out    output     scan_out
+==========  =========  ==============================================
+
+clk is in no group. test_mode and scan_en are constant in both modes and carry no
+timed path. The reserved bits eg_cmd[39:26] are tied low, and in shift mode rst_n is
+bounded by a maximum delay without a hold check, so these pins are left out of the
+figures of section 8.3.
+
+8.2 Reference and derivation
+----------------------------
+
+Every budget counts from the mean arrival of clk at the partition's own registers,
+with clock gates and register files left out of the mean. The partition's constraints
+place each port delay on the clock of the register whose arrival lies nearest that
+mean. A budget therefore holds wherever the top's tree delivers clk to the partition,
+as long as the partition's registers are clocked near the top's (section 7.2).
+
+A max budget is met when the latest outside arrival at an input, or the outside share
+of the period at an output, is no greater than the budget. A min budget is met when
+the earliest outside arrival at an input, or the shortest outside path of an output
+less the capture register's hold, is no less than the budget. The max budgets were
+derived at SS and the min budgets at FF with 30 ps between the partition's clock and
+the top's, and the flat check applies both at either corner. The setup and hold
+uncertainties of 35 ps and 8 ps belong to the partition and are not part of the
+outside share.
+
+In func mode the test pins have half of the 1176 ps period. In shift mode every group
+has 40% of the 10000 ps period, which covers the 30% that the die pins have outside
+and the top's path from a die pin to a partition pin. The min budgets of shift mode
+are those of func mode, since the paths and clocks are the same.
+
+The egress inputs (eg_ready, eg_pre) and the free outputs have a hold budget of -40 ps
+in both modes. A free output gets the capture register's hold plus 30 ps less its
+shortest outside path. The egress inputs get 30 ps below what the rule for inputs
+gives, because the top times them against the partition's timing view, whose clock
+path shares no pessimism credit with the reference register of the die pin. Hold
+buffers at the top pushed the ready and precharge paths over their setup budget at SS,
+so the partition pads these inputs on its own clock tree instead, where its internal
+paths have setup slack to spare.
+
+8.3 Budgets and run 33 figures
+------------------------------
+
+.. Generated by scripts/budget_table from the flat timing reports of run 33
+
+The following table gives the budget of each pin group of ssu_channel in ps, and the
+placed instance with the least margin against it in run 33, for setup at SS and for
+hold at FF. Outside times count from the mean clk arrival at the instance's own
+registers, which the Clock columns give, late for input setup and output hold and
+early for input hold and output setup.
+
+==========  =========  =====  ======  =====  ===========  =====  =======  =======  ==========  =====  =======  ======
+Group       Direction  Mode   Max     Min    Setup at SS  Clock  Outside  Margin   Hold at FF  Clock  Outside  Margin
+==========  =========  =====  ======  =====  ===========  =====  =======  =======  ==========  =====  =======  ======
+element     input      func    300.0    0.0  u_chan3      646.1    282.9    +17.1  u_chan4     320.9     24.8   +24.8
+element     input      shift  4000.0    0.0  u_chan3      646.1    282.9  +3717.1  u_chan4     320.9     24.8   +24.8
+egress_in   input      func    600.0  -40.0  u_chan6      634.1    567.4    +32.6  u_chan5     324.9      5.2   +45.2
+egress_in   input      shift  4000.0  -40.0  u_chan6      634.1   3097.4   +902.6  u_chan5     324.9      5.2   +45.2
+free        output     func    300.0  -40.0  u_chan3      551.9     48.0   +252.0  u_chan3     375.1      7.9   +47.9
+free        output     shift  4000.0  -40.0  u_chan3      551.9     48.0  +3952.0  u_chan3     375.1      7.9   +47.9
+egress_out  output     func    600.0  -10.0  u_chan4      551.4    544.2    +55.8  u_chan1     372.5     23.6   +33.6
+egress_out  output     shift  4000.0  -10.0  u_chan4      551.4   3074.2   +925.8  u_chan1     372.5     23.6   +33.6
+test_in     input      func    588.0    0.0  u_chan7      633.7    521.9    +66.1  u_chan5     324.9     56.0   +56.0
+test_in     input      shift  4000.0    0.0  u_chan7      633.7   3463.1   +536.9  u_chan5     324.9     56.0   +56.0
+test_out    output     func    588.0    0.0  u_chan6      541.1    550.8    +37.2  u_chan4     373.6    118.6  +118.6
+test_out    output     shift  4000.0    0.0  u_chan6      541.1   3492.0   +508.0  u_chan4     373.6    118.6  +118.6
+==========  =========  =====  ======  =====  ===========  =====  =======  =======  ==========  =====  =======  ======
+
+All budgets were met at every instance in both modes at both corners in run 33. The
+least margins are those of the element inputs, 17.1 ps for setup at u_chan3 and 24.8 ps
+for hold at u_chan4. The flat check passed in all four sessions, with a worst setup
+slack of 132.0 ps (func mode at SS) and a worst hold slack of 10.2 ps (at FF).
+
+The reports of the four flat sessions (func and shift mode, at SS and FF) are in
+build/handoff/flat_timing. MODE_CORNER_boundary.rpt holds the worst setup and the worst
+hold path through each pin group of each instance, 96 paths, each headed by the
+instance, the group, its budget, the outside time and the margin. MODE_CORNER_clock.rpt
+holds the clock table of section 7.2, and MODE_CORNER.rpt, MODE_CORNER_setup.rpt and
+MODE_CORNER_hold.rpt the summary and the worst paths of each path group.
+
+9 Hand-off constraints
+======================
+
+9.1 Files
+---------
+
+Each level is delivered with one stand-alone SDC for each mode, written from the
+project's constraints on the final layout. The files carry the same clocks,
+exceptions, case analysis, derates, drivers and loads, and source no other file. They
+are listed in the following table and stand in build/handoff.
+
+=====================  ===========  ======  ==============================================
+File                   Level        Mode    Use
+=====================  ===========  ======  ==============================================
+ssu_top_func.sdc       ssu_top      func    Functional timing of the SSU, clk at 850 MHz
+ssu_top_shift.sdc      ssu_top      shift   Scan shift, both clocks at 100 MHz
+ssu_channel_func.sdc   ssu_channel  func    Functional timing of one partition
+ssu_channel_shift.sdc  ssu_channel  shift   Scan shift of one partition
+=====================  ===========  ======  ==============================================
+
+The clocks are propagated, so the files serve the routed netlist with its SPEF. Like
+the project's constraints, they contain Tcl loops and bus indices in names (such as
+eg0_cmd[$bit]), which the timer must read as OpenSTA does.
+
+9.2 Corner selection
 --------------------
 
-The egress pins of channel c lie on the south edge within the width of u_chanc, and
-drop straight from the partition through a band of port buffers. Their positions and
-layers are given in the pin order table in the hand-off views. The controller of
-channel c should be placed south of u_chanc, so that its wires run straight south.
+Each file holds the port delays of SS, TT and FF. The corner is selected by the
+variable SSU_CORNER, which must be set to SS, TT or FF before the file is read, as a
+Tcl variable or in the environment. There is no default, and a file read without it or
+with any other value stops with an error. For example, the slow corner of the
+functional mode is read as follows::
 
-7 Hand-off views
-================
+   set SSU_CORNER SS
+   read_sdc ssu_top_func.sdc
 
-The views delivered for integration are listed in the following table.
+9.3 Port delays
+---------------
 
-=================  =========================  ===============================================
-View               Levels                     Contents
-=================  =========================  ===============================================
-GDS                ssu_top                    Layout with the eight partitions merged
-LEF                ssu_top, ssu_channel       Abstracts with pins, blockages and the L outline
-Liberty            ssu_top, ssu_channel       SS at 0.63 V and 100 C, TT, FF at 0.77 V and 0 C
-Netlist            ssu_top, ssu_channel       Routed Verilog netlist
-SPEF               ssu_top, ssu_channel       Extracted parasitics
-SDC                ssu_top                    Constraints of the func and shift modes
-Pin order table    ssu_channel                Position and layer of each partition pin
-=================  =========================  ===============================================
+Each port budget counts from the mean clock arrival at the level's registers (sections
+2 to 5 for ssu_top, section 8 for ssu_channel). In the hand-off files this reference is
+the clock arrival at the register whose latency lies nearest that mean, and every port
+delay is written as a plain value relative to the clock edge at the clock pin. An input
+delay is the budget plus the late arrival for -max and plus the early arrival for -min.
+An output delay is the budget less the early arrival for -max and less the late arrival
+for -min. The arrivals measured on run 33 are given in the following table, in ps.
+They are the same in both modes.
+
+===========  ========  ======  ========  ========
+Level        Clock     Corner  Early     Late
+===========  ========  ======  ========  ========
+ssu_top      clk       SS        555.69    646.62
+ssu_top      clk       TT        404.49    468.31
+ssu_top      clk       FF        317.57    369.11
+ssu_top      reg_clk   SS        210.27    242.02
+ssu_top      reg_clk   TT        153.79    177.04
+ssu_top      reg_clk   FF        121.28    139.72
+ssu_channel  clk       SS        249.34    292.30
+ssu_channel  clk       TT        183.21    215.87
+ssu_channel  clk       FF        141.71    166.43
+===========  ========  ======  ========  ========
+
+9.4 Comparison with the project's constraints
+---------------------------------------------
+
+``make sdc-compare``, which ``make checks`` runs, times each level in both modes at SS
+and FF, once with the project's constraints and once with the hand-off file. It
+compares the worst slack and the total negative slack of every path group and of the
+inputs and outputs of every port budget, and fails where two figures differ by more
+than 0.1 ps. On run 33 all 160 figures agreed, and the largest difference was 0.01 ps.
+
+The comparison is made without clock reconvergence pessimism removal (CRPR). The
+project's constraints count each output delay from a register inside the SSU, so an
+output path earns CRPR credit for the clock tree that its launching register shares
+with that register. No register outside the SSU shares that tree, and the hand-off
+files give no such credit. Output slack is therefore lower with the hand-off files
+than in the project's own timing, by up to the amounts of the following table (run 33,
+largest over the output ports of the level, in ps).
+
+===========  ======  =======  =======
+Level        Corner  Setup    Hold
+===========  ======  =======  =======
+ssu_top      SS        63.61    63.61
+ssu_top      FF        33.41    33.41
+ssu_channel  SS        14.64    22.20
+ssu_channel  FF         7.75     7.75
+===========  ======  =======  =======
+
+The lowest output slack with the hand-off files is 5.03 ps, for hold at the egress
+outputs of ssu_top at FF.
+
+10 Estimates
+============
+
+The register files (fakeregfile_128x64) come from the kit with a timing view at the
+typical corner only (0.7 V, 25 C). Every corner is timed with that view, derated by 10%
+early and late instead of the 5% of the other cells. The kit has no layout for them, so
+they are empty cells in the GDS.
+
+The top's own layout and timing see each partition through its timing views, which
+abstract its paths at the pins. The flat timing of section 8 reads both netlists and
+both SPEFs, with the partition's under each of the eight instances, and so checks the
+partition boundaries on the wires themselves.
+
+The power of the register files is not measured. The power figures take it from the
+kit's model, at 5 mW for each register file, so they and the static drop rest on an
+estimate.
+
+11 Hand-off views
+=================
+
+``make handoff`` copies the layouts and views into build/handoff and then runs the
+targets of the following table, which write the generated views there. The views of
+ssu_top and ssu_channel are delivered together.
+
+=================  ===============================================  =============
+View               Files                                            Target
+=================  ===============================================  =============
+GDS                ssu_top.gds (the eight partitions merged),       handoff
+                   ssu_channel.gds
+LEF                ssu_top.lef, ssu_channel.lef                     handoff
+Liberty            ssu_top_slow.lib, ssu_top_typical.lib,           handoff
+                   ssu_top_fast.lib, and the same three of
+                   ssu_channel
+Netlist            ssu_top.v, ssu_channel.v (routed)                handoff
+SPEF               ssu_top.spef, ssu_channel.spef                   handoff
+Pin tables         ssu_top_egress_pins, ssu_top_ingress_pins,       handoff-pins
+                   ssu_top_register_pins and
+                   ssu_top_clock_test_pins (.csv and .rst)
+Partition pins     ssu_channel_pin_order.txt                        handoff
+GDS read-back      ssu_top_gds_readback.txt                         handoff-gds
+SDC                ssu_top_func.sdc, ssu_top_shift.sdc,             handoff-sdc
+                   ssu_channel_func.sdc, ssu_channel_shift.sdc
+Clock insertion    clock_insertion.txt (section 7.1)                handoff-sdc
+Flat timing        flat_timing/MODE_CORNER.rpt and its _clock,      handoff-flat
+                   _setup, _hold and _boundary reports
+Partition budgets  partition_budgets.rst (section 8.3)              handoff-flat
+SDC comparison     compare/sdc_compare.txt (section 9.4)            checks
+=================  ===============================================  =============
+
+The Liberty views are at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+The GDS read-back checks that the assembled GDS has ssu_top as its only top cell, the
+eight partitions in R0 at the positions of the DEF, no shape in the notch and no empty
+cell other than the register files. ``make checks`` runs the project's checks, the SDC
+comparison among them.
