@@ -115,7 +115,9 @@ pipeline does, which the specification allows, since it bounds only the edge by 
 egress valid is low (Tickhill-SSU Ports and Registers, section 1.3). The clock gate
 of window entry 14 enabled without load_valid loads that entry only while it is
 vacant, because the refill points load_entry at a vacant entry. Both readings are
-reasoning from the RTL, not runs. No run reaches 65,536 discarded elements or
+reasoning from the RTL, not runs. The first survivor was later killed by a check of
+the egress offer across the partition reset, and the second was proven to change no
+output of the partition (runs/mutant_window.rst). No run reaches 65,536 discarded elements or
 merged writes, so the upper halves of OVERFLOW and WRITES are not checked.
 
 The new checks also passed on both levels' netlists in run 23, whose gate-level

@@ -15,7 +15,7 @@ FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 .PHONY: checks flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) scan-shift scan-shift-channel \
         scan-shift-top xcheck slvt-share channel-widths combined-ir checks-cases bench-cases
 
-checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare
+checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare proof-mutant-window
 
 # ----------------------------------------------------------------------------
 # Flat timing and partition budgets
@@ -105,7 +105,7 @@ handoff-flat: $(addprefix handoff-flat-,$(FLAT_SESSIONS))
 
 # Bad inputs of the hand-off and of the budget table, on copies of this
 # build's reports
-checks-cases: handoff-flat-case budget-table-case handoff-cases sdc-cases
+checks-cases: handoff-flat-case budget-table-case handoff-cases sdc-cases proof-cases
 
 handoff-flat-case: $(addprefix handoff-flat-,$(FLAT_SESSIONS))
 	@mkdir -p $(CASES_DIR)/handoff_flat/flat_timing
