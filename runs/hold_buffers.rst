@@ -183,3 +183,11 @@ landed, because the trial's top failed flat timing at SS.
   brought every partition within -6 to +18 ps at both corners, but it did not land.
 * The register files' inputs, the element inputs and the ingress inputs keep their
   buffers for the reasons given in section 2.
+
+6 Landed
+========
+
+The trial flow landed in commits 5cd669a and e8fffbc, with the egress inputs' hold
+budget widened, the clock stage aimed early and the delay buffers sized on routed
+wires (runs/closure.rst). The top's count then fell to 5,205 and the partition's to
+1,161 (run 33), and flat timing met every budget in all four sessions.

@@ -86,3 +86,10 @@ flow reported setup +3.2 ps at SS and hold +5.2 ps at FF, and flat timing at SS
 left eg_ready and eg_pre of six partitions up to 29.8 ps over their 600 ps budget,
 so it did not land either. The landed layouts are those of run 23, so the top's drop
 stays at 5.03% and ssu_top:ir and combined_ir stay in signoff/pending.
+
+6 Landed
+========
+
+The grid of section 4 landed in commit e8fffbc with the flow of runs/closure.rst, and
+the top's drop was measured again on the layouts of run 33 (run 34), as given in
+runs/closure.rst, section 7.

@@ -44,6 +44,12 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 27   Trial flow, top and flat timing     flat       +125.1  0         +23.8    --        0    --          162,232
 28   Grid alone on run 23 flow, flat     flat       +104.0  0         +29.7    --        0    --          162,232
 29   Run 23 flow rebuilt, sign-off runs  sign-off   +132.5  0         +11.0    --        0    --          162,232
+30   Grid, egress hold -40, run 23 flow  flat       +99.9   0         --       43        --   --          162,232
+31   Trial flow, grid, egress hold -40   flat       +116.3  0         +10.9    34        --   4,895       162,232
+32   Clock aim -22, delay buffer sizes   flat       +129.2  0         +10.2    4         --   --          162,232
+33   Delay buffers sized in the ECO      flat       +132.0  0         +10.2    4         0    4,895       162,232
+34   Clean clone of 995cb57, record      sign-off   +76.0   0         +9.7     --        0    4,895       162,232
+35   Proof of window mutant 20           proof      --      --        --       --        --   --          --
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
@@ -75,6 +81,11 @@ power_ir.rst            24, 25      Corrected limits, causes of the top's drop, 
 hold_buffers.rst        25 to 28    Hold buffers by class and corner, chain order by
                                     leaf, no padding, partition clock balance
                                     (trials, taken back)
+closure.rst             28, 30 to   Egress input hold budget, clock aim and delay
+                        34          buffer sizes, shift mode hold budgets, hold
+                                    buffers by class after the fixes
+mutant_window.rst       35          Window mutant 20 changes no output of the
+                                    partition (proof)
 ======================  ==========  ==================================================
 
 3 RTL freeze
