@@ -756,17 +756,19 @@ Other ports     all others           30% of the period    shift
 The partition ports other than clk, the test pins and eg_ready are registered inside
 the partition, so each budget gives the top the share that its path needs. eg_ready
 reaches only the load enables of the egress and skid registers (section 5.6). The
-func-mode budgets of the partition are given in the following table. The test pins
-have 30% of the period in both modes, and so do all other ports in shift mode.
+func-mode budgets of the partition are given in the following table, with the hold
+budget, the earliest outside time that the partition allows, in both modes. The test
+pins have 50% of the period in func mode and 40% in shift mode, and so do all other
+ports in shift mode.
 
-====================================  ==========================  ========
-Ports                                 Far end                     Budget
-====================================  ==========================  ========
-in_*, rst_n, cfg_starve_limit         Transport stage             300 ps
-free_valid, free_bank                 Transport stage             300 ps
-eg_ready, eg_pre                      South band                  600 ps
-eg_valid, eg_data, eg_mask, eg_cmd    South band                  600 ps
-====================================  ==========================  ========
+====================================  ==========================  ========  =======
+Ports                                 Far end                     Budget    Hold
+====================================  ==========================  ========  =======
+in_*, rst_n, cfg_starve_limit         Transport stage             300 ps    0 ps
+free_valid, free_bank                 Transport stage             300 ps    -40 ps
+eg_ready, eg_pre                      South band                  600 ps    -40 ps
+eg_valid, eg_data, eg_mask, eg_cmd    South band                  600 ps    -10 ps
+====================================  ==========================  ========  =======
 
 The south band thus has 600 - 470 = 130 ps in each direction between a partition pin
 and a die pin, which covers the port buffer and 4 um of wire. All eight placed
