@@ -570,9 +570,10 @@ abstract its paths at the pins. The flat timing of section 8 reads both netlists
 both SPEFs, with the partition's under each of the eight instances, and so checks the
 partition boundaries on the wires themselves.
 
-The power of the register files is not measured. The power figures take it from the
-kit's model, at 5 mW for each register file, so they and the static drop rest on an
-estimate.
+The power of the register files is not measured. The power figures take what the
+register file's timing view states, plus the specification's 5 mW for each register
+file, 29.2 mW for the three of a partition in run 34, so they and the static drop rest
+on an estimate.
 
 11 Hand-off views
 =================
