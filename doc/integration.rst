@@ -204,7 +204,21 @@ the gaps between the egress pin columns, one of each net every 16.416 um, so tha
 cell of the band is more than about 8 um of M1 and M2 rail away from a strap. The
 egress pins themselves keep their columns.
 
-Power and static drop: see the README's targets table.
+The power on the sustained workload and the static drop of run 34 are given in the
+following table. The drop counts from the bumps, each one source point, to the worst
+cell supply node.
+
+=================================  ===========  ===========  ===========
+Figure                             ssu_top      ssu_channel  Combined
+=================================  ===========  ===========  ===========
+Power, TT                          298.5 mW     34.54 mW     298.5 mW
+Static drop, VDD                   1.37%        0.42%        1.79%
+Static drop, VSS                   1.48%        0.48%        1.96%
+Limit per rail                     2%           1%           3%
+=================================  ===========  ===========  ===========
+
+The top's figure includes the eight partitions at 34.54 mW each and 22.2 mW of its
+own logic and clock tree.
 
 6.3 Partition abstract
 ----------------------
