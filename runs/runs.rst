@@ -50,6 +50,9 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 33   Delay buffers sized in the ECO      flat       +132.0  0         +10.2    4         0    4,895       162,232
 34   Clean clone of 995cb57, record      sign-off   +76.0   0         +9.7     --        0    4,895       162,232
 35   Proof of window mutant 20           proof      --      --        --       --        --   --          --
+36   Release runs on the clean clone     sign-off   +76.0   0         +9.7     --        0    4,895       162,232
+37   Bad inputs of every project check   checks     --      --        --       --        --   --          --
+38   Top power figure, record run        power      --      --        --       --        --   --          --
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
@@ -86,6 +89,8 @@ closure.rst             28, 30 to   Egress input hold budget, clock aim and dela
                                     buffers by class after the fixes
 mutant_window.rst       35          Window mutant 20 changes no output of the
                                     partition (proof)
+release.rst             34, 36,     Runs of record and release on a clean clone, the
+                        38          top's record check short of its power figure
 ======================  ==========  ==================================================
 
 3 RTL freeze

@@ -21,6 +21,7 @@ ssu_top,exceptions,11
 ssu_top,hold_slack_ns,0.009727
 ssu_top,max_delays_ns,11.176
 ssu_top,period_ns,1.176
+ssu_top,power_mw,298.474
 ssu_top,setup_slack_ns,0.075986
 ssu_top,synth_cells,38127
 ssu_top,timed_endpoints,47224
