@@ -49,7 +49,7 @@ its measured figure and the run that gave it.
 | Power on the workload | none stated | 298.5 mW in all: 22.2 mW of top logic and clock, and 8 partitions at 34.54 mW, of which 29.2 mW are each partition's macros | run 34 |
 | Hold buffers | halve each level's count | 1,161 partition (4,876 in run 23), 5,205 top (15,827) | run 33 (runs/closure.rst) |
 | Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | runs 29 and 34, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 96.7%, 100% in control | runs 29 and 34 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 96.7%, 100% in control, its one survivor proven to change no output (run 35) | runs 34 and 36 |
 | Bench run time, 12 runs | aim of 40 s on an idle machine | 58.5 s (missed, under load): the counter carries alone need at least 262,400 cycles a port | run 34 |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift, run 33 |
 | Control outputs after reset | none unknown | none unknown | make xcheck, run 33 |
