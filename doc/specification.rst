@@ -814,7 +814,8 @@ Run                    Stimulus and check
                        ready, host turnaround 4 cycles. It prints
                        ``FIGURE ingest_per_kcycle``, the elements taken with a credit
                        per 1,000 cycles over all four ports, which must be at least
-                       3,800.
+                       3,800. With ``+carries``, uniform traffic then goes on until
+                       WRITES of every egress carries into its upper 16 bits.
 +test=collisions       Repeated lines and addresses across ports, a slot freed by a
                        gather and refilled with another line as early as the refill
                        allows (section 5.2), a line whose elements all have byte
@@ -841,12 +842,14 @@ Run                    Stimulus and check
                        held for 100 cycles and then ready 60% to 75% of cycles, so
                        that selections are made from a full window.
 +test=stall            One egc_ready held low for 2,000 cycles. All ports stall and then
-                       resume without loss or reorder.
+                       resume without loss or reorder. With ``+carries``, 65,600
+                       elements on every port are discarded while it is stalled, so
+                       that OVERFLOW carries into its upper 16 bits.
 +test=badaddr          Addresses with bits [63:34] or [2:0] set mixed into full traffic.
                        All credits return. Elements sent without a credit, some with
-                       such addresses, are counted in OVERFLOW only. Then 65,600
-                       dropped elements on every port, so that ACCEPTED and DROPPED
-                       carry into their upper 16 bits.
+                       such addresses, are counted in OVERFLOW only. With
+                       ``+carries``, then 65,600 dropped elements on every port, so
+                       that ACCEPTED and DROPPED carry into their upper 16 bits.
 +test=registers        Register map and reset values, CTRL set-only, hash mask writes
                        ignored while enabled, initial credits once per rst_n, access
                        time within 12 cycles of reg_clk.
@@ -858,7 +861,14 @@ Run                    Stimulus and check
 +test=hash             Random addresses and hash masks decoded against the model.
 =====================  ====================================================================
 
-The testbench must also run under Verilator, which sign-off uses.
+The testbench must also run under Verilator, which sign-off uses. The twelve runs
+without ``+carries`` form the sign-off bench, which must take at most 40 s in all on
+an idle machine, because gate-level simulation and the mutants repeat it. The carry
+phases need about 262,400 cycles a port (65,600 each for DROPPED and OVERFLOW, and
+131,200 for WRITES, since four ports feed eight egresses), so they run as three
+further runs of the same bench, with ``+carries``: sign-off's configuration of
+ssu_top lists them as an extra bench, which its mutant and coverage checks run, and
+the continuous-integration checks run them through those checks.
 
 10.3 Assertions
 ---------------

@@ -82,6 +82,22 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 
 
 # ----------------------------------------------------------------------------
+# Counter carries
+# ----------------------------------------------------------------------------
+
+# The twelve bench runs leave out the phases that take each 32-bit event
+# counter of Tickhill-SSU Ports and Registers past 65,535: they need about
+# 262,000 cycles a port, which would double the runs that gatesim and the
+# mutants repeat. These three runs of the same bench add them (+carries):
+# WRITES in the workload run, OVERFLOW in the stall run, and ACCEPTED and
+# DROPPED in the bad-address run.
+[[extra_bench]]
+top      = "ssu_tb"
+files    = ["tb/ssu_ref_model.sv", "tb/ssu_tb.sv"]
+plusargs = ["+test=workload +seed=1 +carries", "+test=stall +seed=1 +carries",
+            "+test=badaddr +seed=1 +carries"]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
@@ -116,6 +132,9 @@ load_ff    = 10
 # point on the die outside the notch is a bump: 75 for VDD, 60 for VSS.
 
 [power]
+# The carry runs of the extra bench also name the workload: power comes from
+# the bench's own workload run, uniform traffic at full rate.
+workload = "test=workload,seed=1"
 sources.VDD = [
   ["M9", 9.0, 9.0], ["M9", 59.0, 9.0], ["M9", 109.0, 9.0], ["M9", 159.0, 9.0], ["M9", 209.0, 9.0],
   ["M9", 259.0, 9.0], ["M9", 309.0, 9.0], ["M9", 359.0, 9.0], ["M9", 409.0, 9.0], ["M9", 459.0, 9.0],

@@ -61,6 +61,9 @@ module ssu_tb;
   real         reg_phase_ns  = 0.0;
   int unsigned seed          = 1;
   string       test_name     = "workload";
+  // +carries runs the long counter phases, which take each 32-bit event
+  // counter past 65,535 (about 262,000 cycles a port in all)
+  bit          carries       = 0;
   real         last_clk_rise_ns = 0.0;
 
   logic clk     = 1'b0;
@@ -1051,7 +1054,8 @@ module ssu_tb;
     if (figure < 3800) begin
       report_error($sformatf("workload: %0d elements per 1,000 cycles, below 3,800", figure));
     end
-    write_carry();
+    if (carries) write_carry();
+    else $display("workload: WRITES carry phase left out (+carries runs it)");
 
     drain("workload");
     final_checks("workload");
@@ -1439,7 +1443,8 @@ module ssu_tb;
       report_error($sformatf("stall: STATUS reads %h with egress %0d held and every port stopped",
                              status, held));
     end
-    if (stopped) overflow_carry();
+    if (stopped && carries) overflow_carry();
+    else if (!carries) $display("stall: OVERFLOW carry phase left out (+carries runs it)");
 
     while (cycle < hold_start + 2000) begin
       @(posedge clk);
@@ -2304,7 +2309,8 @@ module ssu_tb;
     foreach (model.dropped[p]) begin
       if (model.dropped[p] == 0) report_error($sformatf("bad addresses: port %0d dropped nothing", p));
     end
-    counter_carry();
+    if (carries) counter_carry();
+    else $display("bad addresses: ACCEPTED and DROPPED carry phase left out (+carries runs it)");
   endtask
 
   // ==========================================================================
@@ -3160,6 +3166,7 @@ module ssu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    carries = $test$plusargs("carries");
     void'($urandom(seed));
     reg_phase_ns = random_fraction(0.5, 9.5);
     watchdog_us  = (test_name == "regsweep" || test_name == "resets" ||
