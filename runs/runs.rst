@@ -53,6 +53,8 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 36   Release runs on the clean clone     sign-off   +76.0   0         +9.7     --        0    4,895       162,232
 37   Bad inputs of every project check   checks     --      --        --       --        --   --          --
 38   Top power figure, record run        power      --      --        --       --        --   --          --
+39   Carry phases as an extra bench      function   --      --        --       --        --   --          --
+40   Record runs for the new workload    sign-off   +127.3  0         +14.7    --        0    4,895       9,602
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
@@ -91,6 +93,8 @@ mutant_window.rst       35          Window mutant 20 changes no output of the
                                     partition (proof)
 release.rst             34, 36,     Runs of record and release on a clean clone, the
                         38          top's record check short of its power figure
+bench_time.rst          39, 40      Counter carry phases run with +carries, as an
+                                    extra bench; the twelve runs from 68.4 s to 27.1 s
 ======================  ==========  ==================================================
 
 3 RTL freeze

@@ -7,7 +7,7 @@ ssu_channel,excepted_endpoints,0
 ssu_channel,exceptions,2
 ssu_channel,hold_slack_ns,0.014746
 ssu_channel,period_ns,1.176
-ssu_channel,power_mw,34.5394
+ssu_channel,power_mw,34.3796
 ssu_channel,setup_slack_ns,0.127277
 ssu_channel,synth_cells,26598
 ssu_channel,timed_endpoints,25726
@@ -21,7 +21,7 @@ ssu_top,exceptions,11
 ssu_top,hold_slack_ns,0.009727
 ssu_top,max_delays_ns,11.176
 ssu_top,period_ns,1.176
-ssu_top,power_mw,298.474
+ssu_top,power_mw,296.412
 ssu_top,setup_slack_ns,0.075986
 ssu_top,synth_cells,38127
 ssu_top,timed_endpoints,47224
