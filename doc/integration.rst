@@ -204,21 +204,22 @@ the gaps between the egress pin columns, one of each net every 16.416 um, so tha
 cell of the band is more than about 8 um of M1 and M2 rail away from a strap. The
 egress pins themselves keep their columns.
 
-The power on the sustained workload and the static drop of run 34 are given in the
+The power on the sustained workload and the static drop of run 41 are given in the
 following table. The drop counts from the bumps, each one source point, to the worst
 cell supply node.
 
 =================================  ===========  ===========  ===========
 Figure                             ssu_top      ssu_channel  Combined
 =================================  ===========  ===========  ===========
-Power, TT                          298.5 mW     34.54 mW     298.5 mW
-Static drop, VDD                   1.37%        0.42%        1.79%
-Static drop, VSS                   1.48%        0.48%        1.96%
+Power, TT                          296.4 mW     34.38 mW     296.4 mW
+Static drop, VDD                   1.36%        0.42%        1.78%
+Static drop, VSS                   1.47%        0.48%        1.95%
 Limit per rail                     2%           1%           3%
 =================================  ===========  ===========  ===========
 
-The top's figure includes the eight partitions at 34.54 mW each and 22.2 mW of its
-own logic and clock tree.
+The top's figure includes the eight partitions at 34.38 mW each and 21.4 mW of its
+own logic and clock tree. The workload is the bench's run +test=workload, 27 us long,
+of which 21,000 cycles carry uniform traffic at full rate.
 
 6.3 Partition abstract
 ----------------------
@@ -586,7 +587,7 @@ partition boundaries on the wires themselves.
 
 The power of the register files is not measured. The power figures take what the
 register file's timing view states, plus the specification's 5 mW for each register
-file, 29.2 mW for the three of a partition in run 34, so they and the static drop rest
+file, 29.2 mW for the three of a partition in run 41, so they and the static drop rest
 on an estimate.
 
 11 Hand-off views

@@ -43,26 +43,29 @@ so the activity that gives the power figures changed (section 3).
 3 Figures
 =========
 
-The run times below were read from each run's log ("walltime"). The twelve runs of
-commit 9431855 were measured by `signoff run signoff/ssu_top.toml --only
-lock,design,bench -j 4` while a layout ran beside it at four threads of the fifteen.
+The run times below were read from each run's log ("walltime"). Both columns come
+from `make bench` (eight runs at a time) with nothing else running on the machine:
+at commit c89eecf at the start of the session, and at commit 1057161 after the
+release runs (load average 0.8). A first measurement of commit 9431855, by
+`signoff run signoff/ssu_top.toml --only lock,design,bench -j 4` beside a layout at
+four threads, gave 27.1 s.
 
 ===================  ==================  ==================
-Run                  c89eecf             9431855
+Run                  c89eecf             1057161
 ===================  ==================  ==================
-workload             25.9 s, 163 us      3.5 s, 27 us
-collisions           2.4 s, 13 us        2.0 s, 13 us
-scheduling           5.3 s, 39 us        4.3 s, 39 us
-streams              2.7 s, 20 us        1.9 s, 20 us
-backpressure         3.1 s, 29 us        3.0 s, 29 us
-credits              2.2 s, 15 us        1.7 s, 15 us
-stall                8.5 s, 83 us        0.7 s, 7 us
-badaddr              8.2 s, 84 us        1.0 s, 7 us
+workload             25.9 s, 163 us      4.0 s, 27 us
+collisions           2.4 s, 13 us        1.7 s, 13 us
+scheduling           5.3 s, 39 us        4.7 s, 39 us
+streams              2.7 s, 20 us        2.0 s, 20 us
+backpressure         3.1 s, 29 us        3.2 s, 29 us
+credits              2.2 s, 15 us        2.1 s, 15 us
+stall                8.5 s, 83 us        0.8 s, 7 us
+badaddr              8.2 s, 84 us        1.1 s, 7 us
 registers            1.9 s, 17 us        1.7 s, 17 us
 resets               2.6 s, 26 us        2.9 s, 26 us
-regsweep             3.9 s, 31 us        3.0 s, 31 us
-hash                 1.7 s, 15 us        1.5 s, 15 us
-All twelve           68.4 s              27.1 s
+regsweep             3.9 s, 31 us        2.9 s, 31 us
+hash                 1.7 s, 15 us        1.6 s, 15 us
+All twelve           68.4 s              28.4 s
 ===================  ==================  ==================
 
 The carry runs, in the coverage check of `signoff run signoff/ssu_top.toml --only

@@ -55,6 +55,7 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 38   Top power figure, record run        power      --      --        --       --        --   --          --
 39   Carry phases as an extra bench      function   --      --        --       --        --   --          --
 40   Record runs for the new workload    sign-off   +127.3  0         +14.7    --        0    4,895       9,602
+41   Clean clone of 663dd99, release     sign-off   +76.0   0         +9.7     --        0    4,895       162,232
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records
@@ -92,9 +93,11 @@ closure.rst             28, 30 to   Egress input hold budget, clock aim and dela
 mutant_window.rst       35          Window mutant 20 changes no output of the
                                     partition (proof)
 release.rst             34, 36,     Runs of record and release on a clean clone, the
-                        38          top's record check short of its power figure
+                        38, 41      top's record check short of its power figure;
+                                    make signoff with the release bars, SIGNOFF PASS
+                                    at both levels (run 41)
 bench_time.rst          39, 40      Counter carry phases run with +carries, as an
-                                    extra bench; the twelve runs from 68.4 s to 27.1 s
+                                    extra bench; the twelve runs from 68.4 s to 28.4 s
 ======================  ==========  ==================================================
 
 3 RTL freeze

@@ -10,29 +10,26 @@ times) under the top level `ssu_top`.
 
 ![Routed ssu_top with its eight partitions](doc/images/ssu_top.png)
 
-The design is **not signed off** at the top, by one missing record figure. A clean
-clone of commit 995cb57 was laid out by make, and whole sign-off runs with the release
-bars gave SIGNOFF PASS at the partition (29 checks). At the top every check of the
-design passed (29 checks, with the static drop at 1.48% and setup and hold met in both
-modes), and the record check failed, because runs/signoff.csv had no top power
-figure: the top's record run (run 34) left out the power check. A record run of its
-own has since written it (run 38), and the top's release run has not been repeated
-(run 36, runs/release.rst). The hold buffers fell to 1,161 in the partition and 5,205
-at the top (runs/closure.rst). The RTL is frozen at commit d4b58db, and the die
-outline with it (runs/runs.rst, section 3). The table below gives each target against
-its measured figure and the run that gave it.
+Both levels are **signed off** with the release bars: a clean clone of commit
+663dd99, with build/ empty, ran `make signoff SIGNOFF_FLAGS=--release`, which laid out
+both levels, gave SIGNOFF PASS at the partition (29 checks) and at the top (30
+checks), made the hand-off views and passed every project check (run 41,
+runs/release.rst). Release 1.0 is given below. The hold buffers fell to 1,161 in the
+partition and 5,205 at the top (runs/closure.rst). The RTL is frozen at commit
+d4b58db, and the die outline with it (runs/runs.rst, section 3). The table below
+gives each target against its measured figure and the run that gave it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | run 36 |
-| Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +127.3 ps | run 34 |
-| Partition hold at FF | slack at least 0 | +14.7 ps | run 34 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record alone: 29 checks passed, and the top's power figure was not in runs/signoff.csv; written since (run 38), release run not repeated | run 36 |
-| make signoff from a clean checkout | every level to GDS, the command and the project's checks | layouts by make from a clean clone of 995cb57; partition SIGNOFF PASS with the release bars; top failed only its record check; hand-off views and every project check passed on the same build | run 36 (runs/release.rst) |
-| Top setup at SS, both modes | slack at least 0 | +76.0 ps func, +5117.2 ps shift | run 34 |
-| Top hold at FF, both modes | slack at least 0 | +9.7 ps func, +9.7 ps shift | run 34 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | run 41 |
+| Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +127.3 ps | run 41 |
+| Partition hold at FF | slack at least 0 | +14.7 ps | run 41 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 41 |
+| make signoff from a clean checkout | every level to GDS, the command and the project's checks | clean clone of 663dd99, `make signoff SIGNOFF_FLAGS=--release`: both levels SIGNOFF PASS, hand-off views made, every project check passed, exit 0 in 174 min 45 s | run 41 (runs/release.rst) |
+| Top setup at SS, both modes | slack at least 0 | +76.0 ps func, +5117.2 ps shift | run 41 |
+| Top hold at FF, both modes | slack at least 0 | +9.7 ps func, +9.7 ps shift | run 41 |
 | Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | budgets met in all four sessions, setup +132.0 ps, hold +10.2 ps | run 33 |
 | Flat clock, partition registers against the top's mean | within 30 ps at SS and FF in func | -14.8 to -0.5 ps at SS, +2.7 to +11.2 ps at FF; skew 56.9 ps (top) and 68.5 ps (each partition) at SS | run 33 |
 | Ingest rate, workload run | at least 3,800 per 1,000 cycles | 3,933 | bench, +test=workload |
@@ -44,13 +41,13 @@ its measured figure and the run that gave it.
 | Die outline | L, notch about a third of the width and half the height | 717.696 x 264.870 um box (190,096.1 um2), notch 240.000 x 116.100 um, L 162,232.1 um2 | Tickhill-SSU Specification, section 7.5 |
 | Channels between partitions | at most 10 um | 9.792 um | make channel-widths |
 | SLVT share | at most 35% at each level | 0% partition, 19.7% top | make slvt-share, run 33 |
-| Partition IR drop | 1% share of the 3% per rail | 0.48% VSS, 0.42% VDD | run 34 |
-| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.48% VSS, 1.37% VDD; combined 1.96% VSS, 1.79% VDD | run 34 (runs/closure.rst) |
-| Power on the workload | none stated | 298.5 mW in all: 22.2 mW of top logic and clock, and 8 partitions at 34.54 mW, of which 29.2 mW are each partition's macros | run 34 |
+| Partition IR drop | 1% share of the 3% per rail | 0.48% VSS, 0.42% VDD | run 41 |
+| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.47% VSS, 1.36% VDD; combined 1.95% VSS, 1.78% VDD | run 41 (runs/release.rst) |
+| Power on the workload | none stated | 296.4 mW in all: 21.4 mW of top logic and clock, and 8 partitions at 34.38 mW, of which 29.2 mW are each partition's macros | run 41 |
 | Hold buffers | halve each level's count | 1,161 partition (4,876 in run 23), 5,205 top (15,827) | run 33 (runs/closure.rst) |
-| Coverage, all runs | 90% of lines and branches | top 99.5% of lines, 97.7% of branches; partition 100% and 98.7% | runs 29 and 34, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 100%, 100% in control; partition 96.7%, 100% in control, its one survivor proven to change no output (run 35) | runs 34 and 36 |
-| Bench run time, 12 runs | aim of 40 s on an idle machine | 27.1 s; the counter carries run as three further runs with +carries (46 s), which sign-off's mutant and coverage checks and CI run | run 39 (runs/bench_time.rst) |
+| Coverage, all runs | 90% of lines and branches | twelve runs alone, as the release bars count: top 99.2% of lines, 97.1% of branches (the count_high step of ssu_regs.sv:107 is reached only by the carry runs); partition 100% and 98.7% | run 41, and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | twelve runs alone: top 100%, 95% in control, its survivor 107 (count_high of ssu_regs) caught by the carry run of +test=badaddr in CI; partition 96.7%, 100% in control, its one survivor proven to change no output (run 35) | run 41, run 39 and CI |
+| Bench run time, 12 runs | aim of 40 s on an idle machine | 28.4 s (68.4 s before); the counter carries run as three further runs with +carries (46 s), which sign-off's mutant and coverage checks and CI run | run 39 (runs/bench_time.rst) |
 | Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift, run 33 |
 | Control outputs after reset | none unknown | none unknown | make xcheck, run 33 |
 
@@ -58,40 +55,40 @@ Runs are numbered as in runs/runs.rst.
 
 ## Release 1.0
 
-Release 1.0 is not yet given, because the top's release run failed its record check.
-Its design, flow, constraints and sign-off configuration are those of commit 995cb57,
-whose clean clone gave the runs of record (run 34) and the release runs (run 36). The
-later commits change documents, run records, project checks and runs/signoff.csv, and
-no file that the layouts read.
+Release 1.0 is given at commit 663dd99. Its figures come from one command on a clean
+clone of that commit, with build/ empty: `make signoff SIGNOFF_FLAGS=--release`
+(run 41, runs/release.rst). The later commits change only the README and the run
+records and documents that report run 41.
 
 Closed:
 
-- Sign-off of the partition with the release bars (run 36). At the top every check of
-  the design passed with the release bars (run 36), and the project's checks passed
-  on the same layouts (run 36).
-- Top static drop 1.48% VSS and 1.37% VDD, combined with the partition's 1.96% and
-  1.79% (run 34).
+- SIGNOFF PASS with the release bars at the partition (29 checks) and at the top (30
+  checks), in one make signoff from a clean checkout, with every project check
+  passing on the same build (run 41).
+- Top static drop 1.47% VSS and 1.36% VDD, combined with the partition's 1.95% and
+  1.78% (run 41).
 - Flat timing in func and shift at SS and FF, with every partition budget met at all
   eight instances and every partition within 15 ps of the top's register mean
-  (run 33).
+  (run 41, as in run 33 on the same layouts).
 - Hold buffers cut from 4,876 to 1,161 in the partition and from 15,827 to 5,205 at
   the top (run 33).
-- Window mutant 20 proven to change no output of the partition (run 35).
+- Window mutant 20 proven to change no output of the partition (runs 35 and 41).
+- The bench's twelve runs take 28.4 s on an idle machine; the counter carry phases
+  run as three further runs of the same bench with +carries (run 39).
 - Hand-off views with their checks, each seen to fail on its bad input (run 37).
 
-Open:
+Open, none of which the release bars judge:
 
-- The top's release run must be repeated. It failed only its record check, since
-  runs/signoff.csv lacked the top's power figure (298.47 mW), which the record run of
-  run 34 had left out. A record run of the power check alone wrote it (run 38).
-- The bench takes 58.5 s for its 12 runs under load (run 34), against an aim of 40 s on
-  an idle machine, because the counter carries need at least 262,400 cycles a port.
 - The top has 38,127 cells at synthesis, over the plan's 16,000 and its ceiling of
   32,000 (the size check allows 48,000), for the per-entry bank-offer lookups and the
-  128 credit counters.
+  128 credit counters. Cutting them needs a change of the frozen RTL.
 - 4,253 of the top's hold buffers serve the ingress inputs, whose hold budget of 0 at
   the registers' mean clock meets the full derate of the top's tree
   (runs/closure.rst, section 6).
+- At a release the mutant and coverage bars count the twelve runs alone. Mutant 107
+  of the top (count_high of ssu_regs.sv stuck) then survives and the count_high step
+  is not covered, since only the carry runs reach them; CI runs them and catches it
+  (runs/bench_time.rst).
 - The proof of mutant 20 starts from a state of zeros, and covers no gate-level
   netlist (runs/mutant_window.rst).
 - The register files have a typical-only timing view derated by 10% and no layout,
