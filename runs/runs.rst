@@ -105,9 +105,11 @@ bench_time.rst          39, 40      Counter carry phases run with +carries, as a
 
 The RTL is frozen at commit d4b58db. The testbench was frozen with it at commit
 34bd953 and gained the share, counter carry and bank isolation checks at commit
-c2976e3 (runs/mutants_first.rst, section 4), with no change of the RTL. The runs
-since run 9 called for no change of the RTL, because the top's fixes of runs 9 to 17
-lie in the layout flow and the constraints. The die outline is fixed with the
+c2976e3 (runs/mutants_first.rst, section 4), with no change of the RTL. At commit
+9431855 its counter carry phases moved behind the plusarg +carries, again with no
+change of the RTL (runs/bench_time.rst). The runs since run 9 called for no change
+of the RTL, because the top's fixes of runs 9 to 17 lie in the layout flow and the
+constraints. The die outline is fixed with the
 freeze, with a bounding box of 717.696 x 264.870 um (190,096.1 um2) and an L of
 162,232.1 um2 (Tickhill-SSU Specification, section 7.5). A later change of the RTL
 is made as an ECO, with its patch in eco/ and a sign-off configuration of its own.
