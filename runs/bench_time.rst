@@ -9,8 +9,9 @@ The bench's twelve runs must take at most 40 s together on an idle machine
 (Tickhill-SSU Specification, section 10.2), because gate-level simulation and the
 mutant check repeat them. At commit c89eecf they took 68.4 s, measured with
 `make bench` at the start of a session, with nothing else running on the machine
-(load average 0.6). Three runs held 42.6 s of it, in the phases that take each
-32-bit event counter of Tickhill-SSU Ports and Registers past 65,535:
+(load average 0.6). Three runs held 42.6 s of it, about 36.7 s of that in the phases
+that take each 32-bit event counter of Tickhill-SSU Ports and Registers past 65,535
+(the same three runs take 5.9 s without them):
 
 * +test=workload: uniform traffic until WRITES of every egress carries. Four ports
   feed eight egresses, so this needs at least 131,200 cycles.
@@ -19,9 +20,13 @@ mutant check repeat them. At commit c89eecf they took 68.4 s, measured with
 
 Each port takes one element a cycle, which is accepted, dropped or discarded, so the
 carries need at least 262,400 cycles a port whatever the runs they stand in. The
-profile of a carry run (perf, +test=badaddr) put 69% of the time in the design's
-own evaluation and 22% in the simulator's scheduler, and less than 3% in the bench's
-model and queues, so a faster bench could not bring the carries under 40 s.
+profile of a carry run (perf, +test=badaddr) put 69% of the time in the evaluation
+of the partitions and ingress modules, 22% in the top-level evaluation (the bench's
+own processes, the design logic that the simulator inlines there, and its
+scheduler), and under 2% in the bench's reference model and queues. Even with all
+of the top-level share removed from every run, the twelve runs would take about
+53 s (78% of 68.4 s), so a faster bench could not bring them under 40 s while they
+hold the carries.
 
 2 Change
 ========
