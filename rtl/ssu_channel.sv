@@ -141,16 +141,17 @@ module ssu_channel #(
   );
 
   ssu_queue_ram u_queue_ram (
-    .clk         (clk),
-    .reset       (reset),
-    .write_valid (write_valid),
-    .write_index (write_index),
-    .write_meta  (write_meta),
-    .write_data  (write_data),
-    .read_valid  (read_valid),
-    .read_index  (read_index),
-    .read_meta   (read_meta),
-    .read_data   (read_data)
+    .clk               (clk),
+    .reset             (reset),
+    .clock_test_enable (clock_test_enable),
+    .write_valid       (write_valid),
+    .write_index       (write_index),
+    .write_meta        (write_meta),
+    .write_data        (write_data),
+    .read_valid        (read_valid),
+    .read_index        (read_index),
+    .read_meta         (read_meta),
+    .read_data         (read_data)
   );
 
   ssu_refill #(

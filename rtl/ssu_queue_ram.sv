@@ -5,6 +5,7 @@
 module ssu_queue_ram (
   input  logic        clk,
   input  logic        reset,
+  input  logic        clock_test_enable,
 
   // Write from the ingest
   input  logic        write_valid,
@@ -37,14 +38,15 @@ module ssu_queue_ram (
   // Entry index bit 0 picks the memory, bits [7:1] give the word
   for (genvar m = 0; m < 2; m++) begin : g_data
     ssu_regfile_128x64 u_data (
-      .clk          (clk),
-      .read_enable  (read_enable && read_index[0] == 1'(m)),
-      .read_addr    (read_index[7:1]),
-      .read_data    (data_word[m]),
-      .write_enable (write_enable && write_index[0] == 1'(m)),
-      .write_addr   (write_index[7:1]),
-      .write_data   (write_data),
-      .write_mask   ({64{1'b1}})
+      .clk               (clk),
+      .clock_test_enable (clock_test_enable),
+      .read_enable       (read_enable && read_index[0] == 1'(m)),
+      .read_addr         (read_index[7:1]),
+      .read_data         (data_word[m]),
+      .write_enable      (write_enable && write_index[0] == 1'(m)),
+      .write_addr        (write_index[7:1]),
+      .write_data        (write_data),
+      .write_mask        ({64{1'b1}})
     );
   end
 
@@ -56,14 +58,15 @@ module ssu_queue_ram (
   assign meta_mask = write_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   ssu_regfile_128x64 u_meta (
-    .clk          (clk),
-    .read_enable  (read_enable),
-    .read_addr    (read_index[7:1]),
-    .read_data    (meta_word),
-    .write_enable (write_enable),
-    .write_addr   (write_index[7:1]),
-    .write_data   ({write_meta, write_meta}),
-    .write_mask   (meta_mask)
+    .clk               (clk),
+    .clock_test_enable (clock_test_enable),
+    .read_enable       (read_enable),
+    .read_addr         (read_index[7:1]),
+    .read_data         (meta_word),
+    .write_enable      (write_enable),
+    .write_addr        (write_index[7:1]),
+    .write_data        ({write_meta, write_meta}),
+    .write_mask        (meta_mask)
   );
 
   // --------------------------------------------------------------------------

@@ -1,15 +1,17 @@
 # ============================================================================
-# timing.tcl : macro clock pins, clock tree and corner reports
+# timing.tcl : macro clock gates, clock tree and corner reports
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
+# Macro clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own with a large offset from
-# the registers. Their clock pins are taken off the clock before the tree is
-# built and hung on the register tree afterwards.
-proc detach_macro_clock_pins {} {
+# Each macro clock pin is driven by a clock gate of its own. The tree builder
+# would give the gates a tree of their own with a large offset from the
+# registers, so each gate's clock input is taken off the clock before the tree
+# is built and hung on the register tree afterwards. The gate's output stays
+# on its macro pin. A macro clock pin without a gate of its own is an error.
+proc detach_macro_gate_clocks {} {
   set detached {}
   foreach inst [find_block_instances *] {
     foreach iterm [$inst getITerms] {
@@ -18,13 +20,33 @@ proc detach_macro_clock_pins {} {
         continue
       }
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "NULL" && [sta::is_clock $pin]} {
-        lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-        $iterm disconnect
+      if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+        continue
       }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set gate [net_driver $net]
+      if {$gate eq "" || ![string match {ICG*} [[$gate getMaster] getName]]} {
+        error "clock: $pin_name is not driven by a clock gate"
+      }
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        error "clock: the gate [$gate getName] of $pin_name drives $loads pins"
+      }
+      set clock_iterm [$gate findITerm CLK]
+      set clock_net   [$clock_iterm getNet]
+      if {$clock_net eq "NULL"} {
+        error "clock: the gate [$gate getName] of $pin_name has no clock"
+      }
+      lappend detached [list [$gate getName] CLK [$inst getName] [[$iterm getMTerm] getName]]
+      $clock_iterm disconnect
     }
   }
-  puts "clock: [llength $detached] macro clock pins detached"
+  puts "clock: [llength $detached] macro clock gates detached"
   return $detached
 }
 
@@ -90,35 +112,30 @@ proc plain_leaf_buffers {} {
   return $leaves
 }
 
-# Each macro clock pin gets a buffer of the widest kind among the leaf
-# buffers, beside the pin, driven from the net that feeds the nearest leaf
-# buffer, or from a net further up the tree for levels over 1. A macro clock
-# pin loads a leaf as much as dozens of registers, so it never shares a leaf
-# net.
-proc attach_macro_clock_pins {detached {levels 1}} {
+# Each macro clock gate is moved beside its macro pin and given the master
+# named, since a macro clock pin loads a gate as much as dozens of registers.
+# Its clock input is hung on the net that feeds the leaf buffer nearest to the
+# gate, or on a net further up the tree for levels over 1. The gate stands in
+# for the buffer that drove the macro pin alone, so the macro pin is clocked
+# as early as a pin on its own buffer at that level, and it never shares a
+# leaf net.
+proc attach_macro_gate_clocks {detached master_name {levels 1}} {
   set block  [ord::get_db_block]
-  set dbu    [$block getDefUnits]
   set leaves [plain_leaf_buffers]
   if {[llength $leaves] == 0} {
     error "clock: no leaf buffer on the plain clock tree"
   }
 
-  set master ""
-  foreach leaf $leaves {
-    set leaf_master [[lindex $leaf 0] getMaster]
-    if {$master eq "" || [$leaf_master getWidth] > [$master getWidth]} {
-      set master $leaf_master
-    }
-  }
-  set master_name [$master getName]
-
   foreach item $detached {
-    lassign $item inst_name pin_name
-    set inst  [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set box   [$iterm getBBox]
+    lassign $item gate_name pin_name macro_name macro_pin
+    set gate  [$block findInst $gate_name]
+    set iterm [$gate findITerm $pin_name]
+    set box   [[[$block findInst $macro_name] findITerm $macro_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate swapMaster [[ord::get_db] findMaster $master_name]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     set nearest ""
     set best_distance 0
@@ -140,11 +157,8 @@ proc attach_macro_clock_pins {detached {levels 1}} {
       set branch [[$driver findITerm A] getNet]
     }
     $iterm connect $branch
-    insert_buffer -buffer_cell $master_name -load_pins [list [sta::find_pin "$inst_name/$pin_name"]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_macro -net_name clknet_macro
-    puts [format "clock: %s/%s hung on %s beside %s through a %s" $inst_name $pin_name \
-      [$branch getName] [$nearest getName] $master_name]
+    puts [format "clock: %s/%s (a %s for %s/%s) hung on %s beside %s" $gate_name $pin_name \
+      $master_name $macro_name $macro_pin [$branch getName] [$nearest getName]]
   }
 }
 

@@ -29,7 +29,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set macro_clock_pins [detach_macro_clock_pins]
+set macro_clock_gates [detach_macro_gate_clocks]
 
 # Sign-off allows 60 ps of clock pin slew at the typical corner. The tree is
 # built to meet it at SS. Its skew is held to 30 ps, about half of the 5% of
@@ -40,10 +40,13 @@ set clock_max_slew 60
 set clock_max_skew 30
 clock_tree_synthesis -max_sink_slew $clock_max_slew -max_skew $clock_max_skew -useful_skew 0
 
-# The register files ask 50 ps of hold at their inputs. Their buffers hang
-# one level above the leaves, so they are clocked a buffer earlier than the
-# registers, which saves about a tenth of the hold buffers.
-attach_macro_clock_pins $macro_clock_pins 2
+# The register files ask 50 ps of hold at their inputs. Their clock gates
+# hang one level above the leaves, so the files are clocked a gate earlier
+# than the registers, which saves about a tenth of the hold buffers. Each
+# gate drives 25 fF of macro pin, which the gate of the RTL's wrapper takes
+# over 300 ps to slew at SS, so the widest gate is used.
+set macro_gate_master ICGx8DC_ASAP7_75t_R
+attach_macro_gate_clocks $macro_clock_gates $macro_gate_master 2
 
 estimate_parasitics -placement
 report_clock_tree $out_dir/clock_tree_built.rpt
