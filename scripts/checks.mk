@@ -13,9 +13,11 @@ BENCH_CASE_RUN ?= $(firstword $(wildcard tools/*_bench_case.sh))
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 
 .PHONY: checks flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) scan-shift scan-shift-channel \
-        scan-shift-top xcheck slvt-share channel-widths combined-ir checks-cases bench-cases
+        scan-shift-top xcheck slvt-share channel-widths combined-ir regfile-clock-gates checks-cases \
+        bench-cases
 
-checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare proof-mutant-window
+checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare proof-mutant-window \
+        regfile-clock-gates regfile-gating
 
 # ----------------------------------------------------------------------------
 # Flat timing and partition budgets
@@ -156,6 +158,9 @@ channel-widths:
 combined-ir:
 	scripts/combined_ir
 
+regfile-clock-gates:
+	scripts/regfile_clock_gates
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -189,6 +194,10 @@ checks-cases: bench-cases
 	$(call expect_failure,ir_over_budget,^FAIL combined_ir: worst rail 3.050%, \
 	  scripts/combined_ir --channel tests/cases/combined_ir/partition_report.json \
 	    --top tests/cases/combined_ir/top_over_budget.json)
+	$(call expect_failure,regfile_clock_pins_ungated,^FAIL regfile_clock_gates: 6 of 6, \
+	  scripts/regfile_clock_gates --netlist tests/cases/regfile_clock_gates/ungated.v)
+	$(call expect_failure,regfile_clock_gate_shared,^FAIL regfile_clock_gates: 2 of 6, \
+	  scripts/regfile_clock_gates --netlist tests/cases/regfile_clock_gates/shared_gate.v)
 	$(call expect_failure,ir_without_vss,^FAIL combined_ir: .*no drop for VSS, \
 	  scripts/combined_ir --channel tests/cases/combined_ir/partition_report.json \
 	    --top tests/cases/combined_ir/top_without_vss.json)
