@@ -68,7 +68,7 @@ load_ff  = 10
 [[timing.port]]
 name     = ["eg_ready", "eg_pre"]
 modes    = ["func"]
-input_ns = [-0.01, 0.60]
+input_ns = [-0.04, 0.60]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 10
 
