@@ -61,8 +61,13 @@ set_keep_registers
 # Constraints
 # ----------------------------------------------------------------------------
 
+# A unit of the top, synthesized alone, takes the units' constraints.
+set sdc_file constraints/$level.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc_file $::env(SYNTH_SDC)
+}
 set ::env(SSU_SDC_MODE) func
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # An always-enabled clock gate would be removed otherwise.
 set clock_gates [get_cells -hierarchical -quiet *u_icg]

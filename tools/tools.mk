@@ -78,6 +78,41 @@ $(TOP_SYNTH_DIR)/ssu_top.v: tools/synth.tcl designs/ssu_top.json $(TOP_FILES) $(
 	$(call synthesize,ssu_top,$(TOP_SYNTH_DIR),$(TOP_FILES),,ssu_channel,$(CHANNEL_SLOW_LIB))
 
 # ----------------------------------------------------------------------------
+# Units of the top
+# ----------------------------------------------------------------------------
+
+UNIT_SYNTH_DIR ?= build/unit_synth
+
+# Run and copies in ssu_top. ssu_hash stands inside each ssu_ingress, and the
+# smaller input buffers only give the cost of an entry.
+UNIT_RUNS = ssu_ingress:4 ssu_ingress_depth8:0 ssu_ingress_depth4:0 ssu_hash:0 \
+            ssu_xbar:1 ssu_transport:8 ssu_regs:1 ssu_reg_cdc:1 ssu_reset:1
+
+.PHONY: synth-units
+
+synth-units: export SYNTH_SDC := constraints/ssu_units.sdc
+synth-units:
+	$(call synthesize,ssu_ingress,$(UNIT_SYNTH_DIR)/ssu_ingress,$(TOP_FILES),,,)
+	$(call synthesize,ssu_ingress,$(UNIT_SYNTH_DIR)/ssu_ingress_depth8,$(TOP_FILES),INGRESS_DEPTH=8,,)
+	$(call synthesize,ssu_ingress,$(UNIT_SYNTH_DIR)/ssu_ingress_depth4,$(TOP_FILES),INGRESS_DEPTH=4,,)
+	$(call synthesize,ssu_hash,$(UNIT_SYNTH_DIR)/ssu_hash,$(TOP_FILES),,,)
+	$(call synthesize,ssu_xbar,$(UNIT_SYNTH_DIR)/ssu_xbar,$(TOP_FILES),,,)
+	$(call synthesize,ssu_transport,$(UNIT_SYNTH_DIR)/ssu_transport,$(TOP_FILES),,,)
+	$(call synthesize,ssu_regs,$(UNIT_SYNTH_DIR)/ssu_regs,$(TOP_FILES),,,)
+	$(call synthesize,ssu_reg_cdc,$(UNIT_SYNTH_DIR)/ssu_reg_cdc,$(TOP_FILES),,,)
+	$(call synthesize,ssu_reset,$(UNIT_SYNTH_DIR)/ssu_reset,$(TOP_FILES),,,)
+	@printf '\n%-20s %7s %10s %11s\n' Run Cells Registers 'In the top'
+	@total=0; \
+	for entry in $(UNIT_RUNS); do \
+	  run=$${entry%:*}; copies=$${entry#*:}; \
+	  set -- $$(awk '$$1 == "cells" || $$1 == "flops" { print $$2 }' $(UNIT_SYNTH_DIR)/$$run/*_cells.txt); \
+	  in_top=; \
+	  if [ $$copies -gt 0 ]; then in_top=$$(($$1 * copies)); total=$$((total + in_top)); fi; \
+	  printf '%-20s %7d %10d %11s\n' $$run $$1 $$2 "$$in_top"; \
+	done; \
+	printf '%-20s %7s %10s %11d\n' 'Sum for the top' '' '' $$total
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
