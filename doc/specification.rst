@@ -31,17 +31,63 @@ Level          Instances           Planned cells  First synthesis             SR
 ssu_channel    u_chan0 to u_chan7  26,000 each    16,728 at WINDOW_DEPTH 16,  3 each
                                                   and about 26,000 at 24 in
                                                   a trial
-ssu_top        one                 16,000 own     35,322 own, of which 9,361  none
-                                                  are registers
+ssu_top        one                 16,000 own,    35,322 own, of which 9,361  none
+                                   the first      are registers
+                                   estimate
 =============  ==================  =============  ==========================  ======
 
 The only sizing parameter is WINDOW_DEPTH of ssu_channel, which may be set from 8 to
 24. It is set to 24, because the count of a trial synthesis at that depth comes
 nearest the planned 26,000 cells.
 
-The top has about twice its planned cells. Most of the excess is in the credit lookup
-of each of the 48 input buffer entries, which picks one bit out of the 128 bank
-credits, and in the 128 bank credit counters.
+The top has about 2.4 times its first estimate. That estimate was one figure for the
+whole top, and it left out the payload of the 48 input buffer entries (four ports of
+12), their credit lookups, in which each entry picks one bit out of the 128 bank
+credits, and the 128 bank credit counters of ssu_xbar (eight channels of 16 banks, 5
+bits each). The corrected estimate adds up the units of the top, each synthesized
+alone with the top's clocks and derates by make synth-units (run 42). It comes to
+38,703 cells, against 38,127 in the synthesis of the whole top at release 1.0 (run
+41). The following table gives the corrected estimate by part beside the first
+estimate.
+
+=========================================  ==============  ==================  =========
+Part                                       First estimate  Corrected estimate  Source
+=========================================  ==============  ==================  =========
+Payload of the 48 input buffer entries                                  7,400  Estimate
+Credit lookups of the 48 entries                                        5,400  Estimate
+128 bank credit counters                                                6,000  Estimate
+Rest of the four ssu_ingress                                            9,400  Estimate
+Rest of ssu_xbar                                                        4,200  Estimate
+Eight ssu_transport                                                     2,000  Synthesis
+ssu_regs                                                                3,754  Synthesis
+ssu_reg_cdc                                                               537  Synthesis
+ssu_reset                                                                  12  Synthesis
+ssu_top, own cells                                 16,000              38,703  Synthesis
+=========================================  ==============  ==================  =========
+
+The synthesis counts 5,536 cells in each ssu_ingress and 10,256 in ssu_xbar. The parts
+of these two units are estimates, counted in the unit netlists of run 42 by what each
+cell feeds, with shared cells assigned by rule, and rounded to hundreds. An entry's
+payload is its 100 payload and 3 channel registers, its clock gate and its share of
+the multiplexer onto send_payload. The registers load through the clock gate and need
+no load multiplexer. A credit lookup is the logic whose only inputs are the port's
+copy of the bank offer and the entry's bank and channel, and the lookups are counted
+with the 128 registers of that copy and their reset logic. A credit counter is its
+five registers and its give register with the logic that feeds only these registers
+and bank_offer_next. The rest of a unit is its synthesized count less its parts. In
+ssu_ingress it holds the ingress register, the address decode, the age matrix, the
+selection and the credit return, and in ssu_xbar the allocator with its request
+registers and the 4:1 multiplexers with the output registers.
+
+The same target synthesizes ssu_ingress with 8 and 4 entries, which gives 3,675 and
+2,356 cells. The last four entries of a port thus cost about 465 cells each. The count
+in the netlists puts about 155 of them in the payload and 115 in the lookup, and the
+rest in the age matrix and the selection, which grow with the square of the depth.
+
+Together the three parts come to about 18,800 cells and the rest of the top to about
+19,900. The ceiling of 32,000 cells in the sign-off limits, twice the first estimate,
+is unchanged, and the synthesized 38,127 cells remain over it. The corrected estimate explains that
+count and does not change the ceiling.
 
 1.2 Units of the top
 --------------------
