@@ -16,7 +16,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include scripts/checks.mk
 include model/model.mk
-include scripts/handoff.mk scripts/sdc.mk tests/proofs/proofs.mk
+include scripts/handoff.mk scripts/sdc.mk scripts/gating.mk tests/proofs/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views

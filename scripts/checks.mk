@@ -178,7 +178,7 @@ define expect_failure
 	fi
 endef
 
-checks-cases: bench-cases
+checks-cases: bench-cases regfile-gating-case
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,flat_timing_missing_top,^FAIL flat_timing .*not found, \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \
