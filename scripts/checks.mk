@@ -198,6 +198,12 @@ checks-cases: bench-cases regfile-gating-case
 	  scripts/regfile_clock_gates --netlist tests/cases/regfile_clock_gates/ungated.v)
 	$(call expect_failure,regfile_clock_gate_shared,^FAIL regfile_clock_gates: 2 of 6, \
 	  scripts/regfile_clock_gates --netlist tests/cases/regfile_clock_gates/shared_gate.v)
+	$(call expect_failure,power_classes_short_total,^FAIL power_classes: classes add up to power_mw, \
+	  scripts/power_classes --level ssu_channel --power tests/cases/power_classes/short_total \
+	    --def tests/cases/power_classes/ssu_channel.def --synthesis tests/cases/power_classes/ssu_channel.v)
+	$(call expect_failure,power_classes_unknown_cell,^FAIL power_classes: spare3 .* is of no known class, \
+	  scripts/power_classes --level ssu_channel --power tests/cases/power_classes/unknown_cell \
+	    --def tests/cases/power_classes/unknown_cell.def --synthesis tests/cases/power_classes/ssu_channel.v)
 	$(call expect_failure,ir_without_vss,^FAIL combined_ir: .*no drop for VSS, \
 	  scripts/combined_ir --channel tests/cases/combined_ir/partition_report.json \
 	    --top tests/cases/combined_ir/top_without_vss.json)
