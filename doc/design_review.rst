@@ -146,3 +146,49 @@ its cost and the test or run that covers it.
 
 The RTL carries the assertions named in both tables. The results of the covering tests
 and runs are not yet recorded in this review.
+
+3 Release 1.1: register-file clock gating
+==========================================
+
+The plan of release 1.1 gates the register files' clocks and was read against the
+RTL, the layout flow and the sign-off rules in the same way. It also considered an
+earlier clock for the top's ingress capture registers. The reading found the
+following five cases, and found that read data stays as it was while the read enable
+is low, which no consumer relies on otherwise. The following table gives the failing
+case, its severity, the fix and the test or run that covers it.
+
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Covered by                  |
++=====+==============================================+==========+============================================+=============================+
+| P1  | The partition's clock stage takes every      | high     | The stage takes each gate's clock input    | make regfile-clock-gates on |
+|     | macro clock pin off the clock before the     |          | off the clock instead, hangs it where the  | the final netlist, which    |
+|     | tree is built and hangs it on the ungated    |          | macro pins hung, and leaves the gate's     | fails on release 1.0's      |
+|     | register tree afterwards. With gated clocks  |          | output on its macro pin                    | netlist, and the equiv      |
+|     | the six gates would keep no load, and the    |          | (flow/common/timing.tcl).                  | check of sign-off           |
+|     | files would be clocked ungated again.        |          |                                            |                             |
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
+| P2  | In release 1.0 the register files are        | medium   | The gates hang one level above the leaves, | Hold buffers by class,      |
+|     | clocked one buffer level ahead of the        |          | as the files' buffers did, and the enables | register-file inputs at     |
+|     | leaves, against their 50 ps input hold. A    |          | meet the gates' setup at SS against that   | most 374, and the clock     |
+|     | gated clock balanced on the registers' mean, |          | earlier clock.                             | arrival at each macro pin   |
+|     | plus the gate's own delay, would raise the   |          |                                            | against release 1.0         |
+|     | 374 register-file input hold buffers.        |          |                                            |                             |
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
+| P3  | An earlier clock for the ingress capture     | medium   | None in this release. The ingress hold     | Hold buffers by class at    |
+|     | registers is bounded by sign-off's 5% of the |          | buffers stay, with the host's hold budget  | the top                     |
+|     | period for a port register at every corner   |          | of 0 as their cause.                       |                             |
+|     | (58.8 ps, while about 100 ps are needed at   |          |                                            |                             |
+|     | SS), and the payload entries behind them     |          |                                            |                             |
+|     | would take the offset, so the buffers would  |          |                                            |                             |
+|     | move and not go.                             |          |                                            |                             |
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
+| P4  | A check that a file is clocked exactly when  | medium   | A clock edge if and only if the enable or  | make regfile-gating, and    |
+|     | its enable is set fails in shift mode, where |          | scan_en is set, once the enables are       | its func-mode case with one |
+|     | scan_en clocks every file in every cycle,    |          | known. The bad input is a func-mode run.   | read gate's enable held at  |
+|     | and before reset. A stuck enable looks like  |          |                                            | 1                           |
+|     | shift mode.                                  |          |                                            |                             |
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
+| P5  | Correcting the top's planned cell count must | low      | The specification gives the corrected      | Specification, section 1.1; |
+|     | not turn a miss into a pass. The ceiling is  |          | estimate beside the first, and 38,127      | the README's targets        |
+|     | 32,000 and the top has 38,127 cells.         |          | stays a miss against 32,000.               |                             |
++-----+----------------------------------------------+----------+--------------------------------------------+-----------------------------+
