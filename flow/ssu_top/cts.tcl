@@ -92,10 +92,13 @@ check_constraints_with_tree $out_dir/check_setup.rpt
 estimate_parasitics -placement
 report_corner_slacks $out_dir/timing_tree.rpt 1
 
-# Timing already counts crosstalk, so the hold margin is kept small.
+# Timing already counts crosstalk, so the hold margin is kept small. Setup
+# repair takes out no buffers: with the gated register files' partition
+# view, a repair that took out 2,415 buffers ended 200 ps worse than it
+# began once timed in full, and was taken back whole before hold repair.
 set hold_margin 5
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin {*}$::hold_repair_options
+repair_timing -setup -hold -skip_buffer_removal -hold_margin $hold_margin {*}$::hold_repair_options
 join_transport_chains $partitions $transport_cells
 detailed_placement
 optimize_mirroring
