@@ -464,6 +464,14 @@ ssu_chan_ingest writes the data and the meta entry at the tail of the element's 
 queue in the cycle after the input register (edge 6). The SRAM enables are held low
 while the partition is in reset.
 
+Each SRAM's read clock and write clock pass a clock gate of their own in
+ssu_regfile_128x64, enabled by the SRAM's read or write enable and by scan_en. An
+SRAM is thus clocked only in a cycle that reads or writes it, and in every cycle of
+scan shift. The SRAM acts on a clock edge only while its enable is set, and its read
+data holds while the read enable is low, so the gates change no data at any port. The
+gates stand beside the SRAM clock pins and are clocked one level above the leaves of
+the partition's tree, so the SRAMs are clocked a gate delay ahead of the registers.
+
 5.2 Refill
 ----------
 

@@ -100,17 +100,29 @@ bench_time.rst          39, 40      Counter carry phases run with +carries, as a
                                     extra bench; the twelve runs from 68.4 s to 28.4 s
 ======================  ==========  ==================================================
 
-3 RTL freeze
-============
+3 RTL freeze and later changes
+==============================
 
-The RTL is frozen at commit d4b58db. The testbench was frozen with it at commit
-34bd953 and gained the share, counter carry and bank isolation checks at commit
-c2976e3 (runs/mutants_first.rst, section 4), with no change of the RTL. At commit
-9431855 its counter carry phases moved behind the plusarg +carries, again with no
-change of the RTL (runs/bench_time.rst). The runs since run 9 called for no change
+The RTL of release 1.0 is frozen at commit d4b58db. The testbench was frozen with it
+at commit 34bd953 and gained the share, counter carry and bank isolation checks at
+commit c2976e3 (runs/mutants_first.rst, section 4), with no change of the RTL. At
+commit 9431855 its counter carry phases moved behind the plusarg +carries, again with
+no change of the RTL (runs/bench_time.rst). The runs since run 9 called for no change
 of the RTL, because the top's fixes of runs 9 to 17 lie in the layout flow and the
-constraints. The die outline is fixed with the
-freeze, with a bounding box of 717.696 x 264.870 um (190,096.1 um2) and an L of
-162,232.1 um2 (Tickhill-SSU Specification, section 7.5). A later change of the RTL
-is made as an ECO, with its patch in eco/ and a sign-off configuration of its own.
+constraints. The die outline is fixed with the freeze, with a bounding box of 717.696
+x 264.870 um (190,096.1 um2) and an L of 162,232.1 um2 (Tickhill-SSU Specification,
+section 7.5).
+
+A change of the RTL after a release is made in rtl/ as the source of the next
+release, once a run record gives its reason. The layouts are rebuilt from it, the
+testbench of the previous release is kept unchanged so that the changed design must
+pass it as before, new checks go into files of their own, the record runs are renewed
+where figures moved, and the next release is signed off with the same bars. The
+previous release stays buildable from its own commit.
+
+Release 1.1 changes the RTL once, at commit 665421d. Each register-file clock passes a
+clock gate of its own, enabled by the file's read or write enable and by scan_en,
+because the register files' clock pins drew 13.7 of the partition's 34.4 mW in every
+cycle, used or not (runs/power_recovery.rst, section 1). The RTL of release 1.1 is
+frozen at that commit, and the die outline is unchanged.
 
