@@ -587,8 +587,28 @@ partition boundaries on the wires themselves.
 
 The power of the register files is not measured. The power figures take what the
 register file's timing view states, plus the specification's 5 mW for each register
-file, 29.2 mW for the three of a partition in run 41, so they and the static drop rest
-on an estimate.
+file, so they and the static drop rest on an estimate. The timing view gives each
+clock pin 1.345 pJ at every edge, about 0.013 pJ to each enable pin and no energy to
+the address, data and mask pins. The following table gives the power of each
+register file on the workload run by these parts, in mW, before and after the clock
+gates of release 1.1 (scripts/power_classes on the partition's power check of runs 43
+and 45). In release 1.0 both clock pins toggled in every cycle. In release 1.1 each
+toggles only in a cycle with a read or a write, which is 22.6% of the cycles for a
+data file and 45.2% for the meta file.
+
+=====================  ===========  ===========  =======  ==========  =======
+Register file          Clock pins   Other pins   Leakage  Stated      Total
+=====================  ===========  ===========  =======  ==========  =======
+Data file, 1.0         4.575        0.012        0.129    5.000       9.716
+Meta file, 1.0         4.575        0.012        0.129    5.000       9.716
+Data file, 1.1         1.034        0.013        0.129    5.000       6.176
+Meta file, 1.1         2.066        0.014        0.129    5.000       7.209
+Partition, 1.0         13.724       0.041        0.387    15.000      29.152
+Partition, 1.1         4.134        0.040        0.387    15.000      19.561
+=====================  ===========  ===========  =======  ==========  =======
+
+The stated 5 mW of each file is now the larger part of a partition's 24.7 mW, and no
+gating changes it.
 
 11 Hand-off views
 =================
