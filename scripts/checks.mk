@@ -13,7 +13,7 @@ BENCH_CASE_RUN ?= $(firstword $(wildcard tools/*_bench_case.sh))
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 
 .PHONY: checks flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) scan-shift scan-shift-channel \
-        scan-shift-top xcheck slvt-share channel-widths combined-ir regfile-clock-gates checks-cases \
+        scan-shift-top xcheck slvt-share channel-widths combined-ir regfile-clock-gates regfile-clock-arrival checks-cases \
         bench-cases
 
 checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare proof-mutant-window \
@@ -160,6 +160,14 @@ combined-ir:
 
 regfile-clock-gates:
 	scripts/regfile_clock_gates
+
+# Clock arrival at the register files and the gates' enable slacks, a report
+regfile-clock-arrival: regfile-clock-arrival-SS regfile-clock-arrival-FF
+
+regfile-clock-arrival-%:
+	$(call run_stage,scripts/regfile_clock_arrival.tcl,$(CHECKS_DIR)/regfile_clock/$*.log, \
+	  SDC=constraints/ssu_channel.sdc LAYOUT_DIR=build/ssu_channel CORNER=$*)
+	grep -E '^(Clock|Gate|u_)' $(CHECKS_DIR)/regfile_clock/$*.log
 
 # ----------------------------------------------------------------------------
 # Bad inputs
