@@ -17,7 +17,7 @@ FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
         bench-cases
 
 checks: flat-timing scan-shift xcheck slvt-share channel-widths combined-ir sdc-compare proof-mutant-window \
-        regfile-clock-gates regfile-gating
+        regfile-clock-gates regfile-gating proof-regfile-mutant
 
 # ----------------------------------------------------------------------------
 # Flat timing and partition budgets
@@ -186,7 +186,7 @@ define expect_failure
 	fi
 endef
 
-checks-cases: bench-cases regfile-gating-case
+checks-cases: bench-cases regfile-gating-case proof-regfile-mutant-case
 	@mkdir -p $(CASES_DIR)
 	$(call expect_failure,flat_timing_missing_top,^FAIL flat_timing .*not found, \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS \

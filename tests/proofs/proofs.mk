@@ -29,3 +29,20 @@ proof-cases:
 	$(call expect_failure,proof_window_entry_0_any_load,^FAIL proof_mutant_window window_entry_0_any_load: counterexample, \
 	  tests/proofs/prove_window_mutant.sh tests/cases/proof_mutant_window/window_entry_0_any_load.sed \
 	    $(PROOF_DIR)/window_entry_0_any_load)
+
+.PHONY: proof-regfile-mutant proof-regfile-mutant-case
+
+# Macro read enable pin tied high
+proof-regfile-mutant:
+	tests/proofs/prove_regfile_mutant.sh tests/proofs/regfile_ren_in_stuck.sed $(PROOF_DIR)/regfile_ren_in_stuck
+
+# Mutations that change read_data must be rejected. The second differs only
+# in stored words, so its counterexample has to write and then read.
+proof-regfile-mutant-case:
+	@mkdir -p $(CASES_DIR)
+	$(call expect_failure,proof_regfile_ren_in_stuck_low,^FAIL proof_regfile_mutant ren_in_stuck_low: counterexample, \
+	  tests/proofs/prove_regfile_mutant.sh tests/cases/proof_regfile_mutant/ren_in_stuck_low.sed \
+	    $(PROOF_DIR)/ren_in_stuck_low)
+	$(call expect_failure,proof_regfile_write_mask_dropped,^FAIL proof_regfile_mutant write_mask_dropped: counterexample, \
+	  tests/proofs/prove_regfile_mutant.sh tests/cases/proof_regfile_mutant/write_mask_dropped.sed \
+	    $(PROOF_DIR)/write_mask_dropped)

@@ -1,0 +1,7 @@
+# ============================================================================
+# regfile_ren_in_stuck.sed : macro read enable pin tied high
+# ============================================================================
+# file: rtl/ssu_regfile_128x64.sv
+
+s/^module ssu_regfile_128x64 (/module ssu_regfile_128x64_mutant (/
+s/\.ren_in    (read_enable)/.ren_in    (1'b1)/
