@@ -56,6 +56,22 @@ No.  Run                                 Stage      WNS ps  TNS ps    Hold ps  O
 39   Carry phases as an extra bench      function   --      --        --       --        --   --          --
 40   Record runs for the new workload    sign-off   +127.3  0         +14.7    --        0    4,895       9,602
 41   Clean clone of 663dd99, release     sign-off   +76.0   0         +9.7     --        0    4,895       162,232
+42   Top units synthesized alone         synthesis  --      --        --       --        --   --          --
+43   Release 1.0 rebuilt, power          power      --      --        --       --        --   4,895       9,602
+44   Partition, gates as ICGx1           route      +15.7   0         +9.2     --        --   --          9,602
+45   Partition, ICGx8DC beside the pins  route      +41.6   0         +11.1    --        0    4,865       9,602
+46   Top on run 45, repair taken back    route      +0.8    0         +5.2     --        0    --          162,232
+47   Gating check in simulation          function   --      --        --       --        --   --          --
+48   Top clock stage trials (scratch)    CTS        +4.5    0         +4.9     --        --   --          162,232
+49   Top, no buffer removal in repair    route      +18.6   0         +2.8     --        0    9,972       162,232
+50   Top clock stage hold margin 0       route      +27.3   0         +0.6     --        --   --          162,232
+51   Partition record run                sign-off   +131.4  0         +15.3    --        0    4,865       9,602
+52   Top record runs                     sign-off   +115.5  0         +10.1    --        --   9,972       162,232
+53   Project checks, runs 45 and 49      flat       +122.9  0         +10.4    --        --   --          --
+54   Top mutants and coverage            function   --      --        --       --        --   --          --
+55   Proof of top mutant 14              function   --      --        --       --        --   --          --
+56   Top, release bars, in place         sign-off   +115.5  0         +10.1    --        0    9,972       162,232
+57   CI on c599f74                       function   --      --        --       --        --   --          --
 ===  ==================================  =========  ======  ========  =======  ========  ===  ==========  ========
 
 2 Records

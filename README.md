@@ -10,55 +10,122 @@ times) under the top level `ssu_top`.
 
 ![Routed ssu_top with its eight partitions](doc/images/ssu_top.png)
 
-Both levels are **signed off** with the release bars: a clean clone of commit
-663dd99, with build/ empty, ran `make signoff SIGNOFF_FLAGS=--release`, which laid out
-both levels, gave SIGNOFF PASS at the partition (29 checks) and at the top (30
-checks), made the hand-off views and passed every project check (run 41,
-runs/release.rst). Release 1.0 is given below. The hold buffers fell to 1,161 in the
-partition and 5,205 at the top (runs/closure.rst). The RTL is frozen at commit
-d4b58db, and the die outline with it (runs/runs.rst, section 3). The table below
-gives each target against its measured figure and the run that gave it.
+Release 1.0 is **signed off** with the release bars: a clean clone of commit 663dd99,
+with build/ empty, ran `make signoff SIGNOFF_FLAGS=--release`, which laid out both
+levels, gave SIGNOFF PASS at the partition (29 checks) and at the top (30 checks),
+made the hand-off views and passed every project check (run 41, runs/release.rst).
+Release 1.1, which gates the register files' clocks and cuts the subsystem's power
+on the workload from 296.4 to 219.0 mW, is in work and not yet given: its release run
+on a clean clone has not been made (section Release 1.1 below). The RTL of release
+1.1 is frozen at commit 665421d, and the die outline is that of the freeze
+(runs/runs.rst, section 3). The table below gives each target against its latest
+measured figure and the run that gave it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | run 41 |
-| Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +127.3 ps | run 41 |
-| Partition hold at FF | slack at least 0 | +14.7 ps | run 41 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | run 41 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the gated partition | run 51 |
+| Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +131.4 ps | run 51 |
+| Partition hold at FF | slack at least 0 | +15.3 ps | run 51 |
+| Top sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with the release bars, 30 checks (run 41); release 1.1 layouts: see runs/power_recovery.rst, section 5 | run 41, run 56 |
 | make signoff from a clean checkout | every level to GDS, the command and the project's checks | clean clone of 663dd99, `make signoff SIGNOFF_FLAGS=--release`: both levels SIGNOFF PASS, hand-off views made, every project check passed, exit 0 in 174 min 45 s | run 41 (runs/release.rst) |
-| Top setup at SS, both modes | slack at least 0 | +76.0 ps func, +5117.2 ps shift | run 41 |
-| Top hold at FF, both modes | slack at least 0 | +9.7 ps func, +9.7 ps shift | run 41 |
-| Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | budgets met in all four sessions, setup +132.0 ps, hold +10.2 ps | run 33 |
-| Flat clock, partition registers against the top's mean | within 30 ps at SS and FF in func | -14.8 to -0.5 ps at SS, +2.7 to +11.2 ps at FF; skew 56.9 ps (top) and 68.5 ps (each partition) at SS | run 33 |
+| Top setup at SS, func | slack at least 0 | +115.5 ps | run 52 |
+| Top hold at FF, func | slack at least 0 | +10.1 ps | run 52 |
+| Flat timing, func and shift, SS and FF | slack at least 0, budgets met at all eight instances | budgets met in all four sessions, func setup +122.9 ps at SS, hold +10.4 ps at FF | run 53 |
+| Flat clock, partition registers against the top's mean | within 30 ps at SS and FF in func | -3.2 to +23.3 ps at SS, -2.5 to +19.3 ps at FF | run 53 |
 | Ingest rate, workload run | at least 3,800 per 1,000 cycles | 3,933 | bench, +test=workload |
 | Credit-loop model, 12 entries, host turnaround 4 | at least 3,900 per 1,000 cycles | 3,929 | make model |
 | Ingress latency to the bank queue | at most 7 edges, equal for all channels | 6 edges, 7 when a bank of the channel is short of credits | bench, +test=streams |
-| Partition cells | planned 26,000, WINDOW_DEPTH 8 to 24 | 26,598 at WINDOW_DEPTH 24 (synthesis) | run 34 |
-| Top cells | planned 16,000, ceiling 32,000 | 38,127 at synthesis (over the ceiling) | run 34 |
+| Partition cells | planned 26,000, WINDOW_DEPTH 8 to 24 | 26,505 at WINDOW_DEPTH 24 (synthesis) | run 45 |
+| Top cells | planned 16,000 (first estimate; 38,703 corrected, specification section 1.1), ceiling 32,000 | 38,117 at synthesis (over the ceiling; the size check allows 48,000) | run 49 |
 | Partition utilization | 53% after halos at start | 53.0% at floorplan, 61.2% routed | make place-channel, run 34 |
 | Die outline | L, notch about a third of the width and half the height | 717.696 x 264.870 um box (190,096.1 um2), notch 240.000 x 116.100 um, L 162,232.1 um2 | Tickhill-SSU Specification, section 7.5 |
 | Channels between partitions | at most 10 um | 9.792 um | make channel-widths |
-| SLVT share | at most 35% at each level | 0% partition, 19.7% top | make slvt-share, run 33 |
-| Partition IR drop | 1% share of the 3% per rail | 0.48% VSS, 0.42% VDD | run 41 |
-| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.47% VSS, 1.36% VDD; combined 1.95% VSS, 1.78% VDD | run 41 (runs/release.rst) |
-| Power on the workload | none stated | 296.4 mW in all: 21.4 mW of top logic and clock, and 8 partitions at 34.38 mW, of which 29.2 mW are each partition's macros | run 41 |
-| Hold buffers | halve each level's count | 1,161 partition (4,876 in run 23), 5,205 top (15,827) | run 33 (runs/closure.rst) |
-| Coverage, all runs | 90% of lines and branches | twelve runs alone, as the release bars count: top 99.2% of lines, 97.1% of branches (the count_high step of ssu_regs.sv:107 is reached only by the carry runs); partition 100% and 98.7% | run 41, and CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | twelve runs alone: top 100%, 95% in control, its survivor 107 (count_high of ssu_regs) caught by the carry run of +test=badaddr in CI; partition 96.7%, 100% in control, its one survivor proven to change no output (run 35) | run 41, run 39 and CI |
+| SLVT share | at most 35% at each level | 0% partition, 16.4% top | make slvt-share, run 53 |
+| Partition IR drop | 1% share of the 3% per rail | 0.34% VSS, 0.34% VDD | run 51 |
+| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.06% VSS, 0.98% VDD | run 56 |
+| Power on the workload | at most 28 mW a partition and 245 mW in all (release 1.1) | 218.99 mW in all: 21.42 mW of top logic and clock, and 8 partitions at 24.70 mW, of which 19.56 mW are each partition's register files | runs 51, 52 |
+| Hold buffers | at most 1,161 in the partition, 5,205 at the top, 374 at register-file inputs | 1,316 partition (missed), 13,481 top (missed), 327 register-file inputs | runs 45, 49 (runs/power_recovery.rst, section 4) |
+| Register-file clock gating | each clock pin on a gate of its own; an edge exactly when the file is enabled or scan_en is set | 6 of 6 pins on their own gates; 444,258 edges of 24 files checked in 50,466 cycles, none wrong | make regfile-clock-gates, make regfile-gating, runs 53 and 47 |
+| Coverage, all runs | 90% of lines and branches | twelve runs alone, as the release bars count: top 99.2% of lines, 97.1% of branches (the count_high step of ssu_regs.sv:107 is reached only by the carry runs); partition 100% and 98.7% | runs 51, 56 and CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | twelve runs alone: top 96.7%, 95% in control; its survivor 14 (ren_in tied high) proven to change no read data in func mode, and 107 (count_high) caught by the carry run of +test=badaddr in CI; partition 96.7%, its survivor 20 proven as in release 1.0 | runs 51, 54, 55 and CI |
 | Bench run time, 12 runs | aim of 40 s on an idle machine | 28.4 s (68.4 s before); the counter carries run as three further runs with +carries (46 s), which sign-off's mutant and coverage checks and CI run | run 39 (runs/bench_time.rst) |
-| Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift, run 33 |
-| Control outputs after reset | none unknown | none unknown | make xcheck, run 33 |
+| Scan shift, every chain | no mismatch | 20 chains at the top, 2 in the partition, no mismatch | make scan-shift, run 53 |
+| Control outputs after reset | none unknown | none unknown | make xcheck, run 53 |
 
 Runs are numbered as in runs/runs.rst.
+
+## Release 1.1, in work: gated register-file clocks
+
+Release 1.1 gates the register files' clocks, which drew 13.7 of each partition's
+34.4 mW in every cycle, used or not (runs/power_recovery.rst, section 1). Its only RTL
+change is at commit 665421d: each register-file clock passes an ssu_clock_gate of its
+own, enabled by the file's read or write enable and by scan_en. The partition's clock
+stage hangs the six gates where the macro clock pins hung and widens them to ICGx8DC
+beside their pins, and the top's clock stage repairs setup without taking out
+buffers (runs 45 and 49). The testbench is that of release 1.0, unchanged, and passes
+its twelve runs and three carry runs with the same ingest rate of 3,933 per 1,000
+cycles. The release run on a clean clone has not been made yet, so release 1.1 is not
+given.
+
+The following table compares release 1.0 (run 41, and runs 33 and 43 on the same
+layouts) with the layouts of release 1.1 (runs 45 and 49).
+
+| Figure | Release 1.0 | Release 1.1 layouts | Run |
+|---|---:|---:|---|
+| Partition power, workload | 34.38 mW | 24.70 mW | 43, 51 |
+| of which register-file clock pins | 13.72 mW | 4.13 mW | 43, 45 |
+| of which the files' stated 5 mW each | 15.00 mW | 15.00 mW | 43, 45 |
+| of which all else | 5.66 mW | 5.56 mW | 43, 45 |
+| Top logic power, workload | 21.38 mW | 21.42 mW | 43, 52 |
+| Subsystem power, workload | 296.41 mW | 218.99 mW | 41, 52 |
+| Partition hold buffers | 1,161 | 1,316 | 33, 45 |
+| of which register-file inputs | 371 | 327 | 43, 45 |
+| of which element inputs | 309 | 493 | 43, 45 |
+| Top hold buffers | 5,205 | 13,481 | 33, 49 |
+| of which register to register | 163 | 7,841 | 33, 49 |
+| of which ingress inputs | 4,253 | 4,802 | 33, 49 |
+| Partition cells, synthesis / placed | 26,601 / 31,306 | 26,505 / 31,362 | 43, 45 |
+| Top cells, synthesis / placed | 38,127 / 69,047 | 38,117 / 77,346 | 43, 49 |
+| Partition setup SS / hold FF, sign-off | +127.3 / +14.7 ps | +131.4 / +15.3 ps | 41, 51 |
+| Top setup SS / hold FF, sign-off, func | +76.0 / +9.7 ps | +115.5 / +10.1 ps | 41, 52 |
+| Flat setup SS / hold FF, func | +132.0 / +10.2 ps | +122.9 / +10.4 ps | 33, 53 |
+| Partition offsets from the top's mean, func | -14.8 to -0.5 ps SS, +2.7 to +11.2 ps FF | -3.2 to +23.3 ps SS, -2.5 to +19.3 ps FF | 33, 53 |
+| Top IR drop VSS / VDD | 1.47% / 1.36% | 1.06% / 0.98% | 41, 56 |
+| SLVT share, top | 19.7% | 16.4% | 33, 53 |
+
+Open in release 1.1:
+
+- The hold buffers miss their targets at both levels: 1,316 in the partition against
+  1,161 and 13,481 at the top against 5,205. At the top, three changes to the clock
+  stage were tried and the best kept; the buffers sit mostly on the short paths from
+  the input buffer payload registers through the send multiplexer, whose hold slack
+  lies near zero under the top's derate. In the partition the element inputs took 184
+  more, and no change was tried (runs/power_recovery.rst, section 4).
+- The meta file's clock pins arrive up to 1.4 ps later at SS and 3.7 ps later at FF
+  than in release 1.0, against the aim of no later arrival; the data files' arrive
+  earlier (runs/power_recovery.rst, section 2).
+- The release run on a clean clone is still to be made. An in-place run of the top's
+  sign-off with the release bars on the layouts of runs 45 and 49 (run 56) is
+  recorded in runs/power_recovery.rst, section 5.
+- The top has 38,117 cells at synthesis against the ceiling of 32,000 in the sign-off
+  limits (the size check allows 48,000). Specification section 1.1 gives the
+  corrected estimate of 38,703 by part beside the first estimate of 16,000.
+- The top's 4,802 ingress hold buffers stay, for the host's hold budget of 0 at the
+  registers' mean against the full derate of the top's tree. An earlier clock for the
+  capture registers is bounded by sign-off's 5% of the period for a port register
+  (doc/design_review.rst, P3).
+- Top mutant 14, a register file's ren_in tied high, survives the bench and is proven
+  to change no read data in func mode (make proof-regfile-mutant). Top mutant 107 and
+  the count_high step stay as in release 1.0.
 
 ## Release 1.0
 
 Release 1.0 is given at commit 663dd99. Its figures come from one command on a clean
 clone of that commit, with build/ empty: `make signoff SIGNOFF_FLAGS=--release`
-(run 41, runs/release.rst). The later commits change only the README and the run
-records and documents that report run 41.
+(run 41, runs/release.rst), and it stays buildable from that commit. The following
+lists hold for release 1.0.
 
 Closed:
 
@@ -121,21 +188,21 @@ The following table counts the placed cells of each level by origin, without fil
 decap and tap cells (doc/specification.rst, section 1.4).
 
 Generated by scripts/cell_origins from build/ssu_channel/final/ssu_channel.def
-(sha256 f59da1bf2df7), build/ssu_top/final/ssu_top.def (sha256 a9f36989e0ba) and the
+(sha256 a7f5a0e71052), build/ssu_top/final/ssu_top.def (sha256 3e80a2ef6588) and the
 synthesis netlists beside them.
 
 | Origin | ssu_channel, one copy | 8 x ssu_channel | ssu_top | All levels |
 |---|---:|---:|---:|---:|
-| Synthesis | 20,191 | 161,528 | 27,536 | 189,064 |
+| Synthesis | 19,885 | 159,080 | 27,112 | 186,192 |
 | Scan flops swapped in | 6,103 | 48,824 | 10,013 | 58,837 |
 | Register files | 3 | 24 | 0 | 24 |
-| Clock tree | 535 | 4,280 | 1,097 | 5,377 |
-| Hold buffers | 1,161 | 9,288 | 5,205 | 14,493 |
-| Other timing and electrical repair | 2,871 | 22,968 | 22,025 | 44,993 |
-| Port buffers | 442 | 3,536 | 3,171 | 6,707 |
+| Clock tree | 440 | 3,520 | 1,081 | 4,601 |
+| Hold buffers | 1,316 | 10,528 | 13,481 | 24,009 |
+| Other timing and electrical repair | 3,174 | 25,392 | 22,487 | 47,879 |
+| Port buffers | 441 | 3,528 | 3,172 | 6,700 |
 | Unknown | 0 | 0 | 0 | 0 |
-| Placed cells | 31,306 | 250,448 | 69,047 | 319,495 |
-| Synthesized cells | 26,601 | 212,808 | 38,127 | 250,935 |
+| Placed cells | 31,362 | 250,896 | 77,346 | 328,242 |
+| Synthesized cells | 26,505 | 212,040 | 38,117 | 250,157 |
 | Planned cells | 26,000 | 208,000 | 16,000 | about 224,000 |
 
 ## Using the repository
@@ -157,8 +224,10 @@ Other targets:
 | `make final-channel`, `make final-top` | Clock tree, routing, the top's ECO stage, GDS |
 | `make`, `make handoff` | The hand-off views in build/handoff (section Release 1.0) |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, the hand-off views, then the project's checks; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make checks` | Flat timing, scan shift, four-state check, SLVT share, channel widths, combined IR, the hand-off SDCs against the project's, and the proof of window mutant 20 |
+| `make checks` | Flat timing, scan shift, four-state check, SLVT share, channel widths, combined IR, the hand-off SDCs against the project's, the proofs of window mutant 20 and register-file mutant 14, and the register-file clock gate checks |
 | `make checks-cases` | Each project check on its bad input from tests/cases, which must fail |
+| `make synth-units` | Each unit of the top synthesized alone, for the corrected cell estimate |
+| `make regfile-clock-arrival` | Clock arrival at the register files and their gates' enable slacks |
 | `make model` | Murphi models and the cycle-level credit model (not in CI) |
 
 The tools that the project needs are the installed `signoff` command (sign-off),
