@@ -53,6 +53,9 @@ def bits(signal):
 # Gated clocks to enables
 # ----------------------------------------------------------------------------
 
+# The design's own assertions go, as in the mutant runs
+run("chformal -remove t:$check a:src=*window_mutant_check* %d")
+
 gates = [cell for cell in module.cells_.values() if cell.type.str() == "\\" + gate_cell]
 if not gates:
     fail(f"no {gate_cell} instance found")
@@ -68,16 +71,27 @@ for gate in gates:
     for cell in module.cells_.values():
         for port, signal in cell.connections().items():
             if cell.input(port) and set(bits(signal)) & set(gated_clock):
-                if cell.type.str() != "$dff" or port.str() != "\\CLK":
+                if cell.type.str() not in ("$dff", "$memwr_v2", "$memrd_v2") or port.str() != "\\CLK":
                     fail(f"{gate.name.str()} drives {port.str()} of {cell.type.str()} {cell.name.str()}")
                 readers += 1
     for cell in list(module.cells_.values()):
-        if cell.type.str() == "$dff" and bits(cell.getPort(ys.IdString("\\CLK"))) == gated_clock:
+        if not cell.hasPort(ys.IdString("\\CLK")) or bits(cell.getPort(ys.IdString("\\CLK"))) != gated_clock:
+            continue
+        if cell.type.str() == "$dff":
             cell.type = ys.IdString("$dffe")
-            cell.setPort(ys.IdString("\\CLK"), clock)
             cell.setPort(ys.IdString("\\EN"), enable)
             cell.setParam(ys.IdString("\\EN_POLARITY"), ys.Const(1, 1))
-            converted += 1
+        else:
+            # A register file's port on a gated clock takes the gate's enable
+            # on each bit of its own enable.
+            port_enable = cell.getPort(ys.IdString("\\EN"))
+            repeated = ys.SigSpec()
+            for _ in range(port_enable.size()):
+                repeated.append(enable)
+            cell.setPort(ys.IdString("\\EN"),
+                         module.And(ys.IdString("$auto$port_enable$" + cell.name.str()), port_enable, repeated))
+        cell.setPort(ys.IdString("\\CLK"), clock)
+        converted += 1
     if readers == 0:
         fail(f"{gate.name.str()} clocks no register")
     module.remove(gate)
@@ -98,10 +112,8 @@ if clocks != {(("\\clk", 0),)}:
 # Cuts
 # ----------------------------------------------------------------------------
 
-# The design's own assertions go, as in the mutant runs. The queue memories,
-# the ingest, the open rows, the line buffers and the egress are cut, so the
-# proof holds for any values they give.
-run("chformal -remove t:$check a:src=*window_mutant_check* %d")
+# The queue memories, the ingest, the open rows, the line buffers and the
+# egress are cut, so the proof holds for any values they give.
 run("cutpoint t:$memrd* w:queue_occupied w:head_position w:write_valid w:write_index"
     " w:open_valid w:open_row w:precharge_valid w:precharge_bank w:line_ready"
     " w:eg_valid w:eg_data w:eg_mask w:eg_cmd")
