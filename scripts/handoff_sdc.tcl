@@ -252,7 +252,7 @@ proc plain_delays {direction side budget clock} {
       set time [dict get $values [expr {$side eq "max" ? "early" : "late"}]]
       set value [expr {$budget - $time}]
     }
-    lappend pairs [format "%s %7.2f" $name $value]
+    lappend pairs [format "%s %8.3f" $name $value]
   }
   return "\[dict get {[join $pairs { }]} \$corner\]"
 }
