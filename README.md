@@ -28,7 +28,7 @@ measured figure and the run that gave it.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the gated partition | run 51 |
 | Partition setup at SS, 1.176 ns, 5% OCV | slack at least 0 | +131.4 ps | run 51 |
 | Partition hold at FF | slack at least 0 | +15.3 ps | run 51 |
-| Top sign-off | SIGNOFF PASS | release 1.0: SIGNOFF PASS with the release bars, 30 checks (run 41); release 1.1 layouts: see runs/power_recovery.rst, section 5 | run 41, run 56 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks, record 16 of 16, on the gated layouts in place (not a clean clone) | run 56 |
 | make signoff from a clean checkout | every level to GDS, the command and the project's checks | clean clone of 663dd99, `make signoff SIGNOFF_FLAGS=--release`: both levels SIGNOFF PASS, hand-off views made, every project check passed, exit 0 in 174 min 45 s | run 41 (runs/release.rst) |
 | Top setup at SS, func | slack at least 0 | +115.5 ps | run 52 |
 | Top hold at FF, func | slack at least 0 | +10.1 ps | run 52 |
@@ -44,7 +44,7 @@ measured figure and the run that gave it.
 | Channels between partitions | at most 10 um | 9.792 um | make channel-widths |
 | SLVT share | at most 35% at each level | 0% partition, 16.4% top | make slvt-share, run 53 |
 | Partition IR drop | 1% share of the 3% per rail | 0.34% VSS, 0.34% VDD | run 51 |
-| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.06% VSS, 0.98% VDD | run 56 |
+| Top and combined IR drop | 2% at the top, 3% per rail in all | top 1.06% VSS, 0.98% VDD; combined 1.40% VSS, 1.32% VDD | run 56, make combined-ir |
 | Power on the workload | at most 28 mW a partition and 245 mW in all (release 1.1) | 218.99 mW in all: 21.42 mW of top logic and clock, and 8 partitions at 24.70 mW, of which 19.56 mW are each partition's register files | runs 51, 52 |
 | Hold buffers | at most 1,161 in the partition, 5,205 at the top, 374 at register-file inputs | 1,316 partition (missed), 13,481 top (missed), 327 register-file inputs | runs 45, 49 (runs/power_recovery.rst, section 4) |
 | Register-file clock gating | each clock pin on a gate of its own; an edge exactly when the file is enabled or scan_en is set | 6 of 6 pins on their own gates; 444,258 edges of 24 files checked in 50,466 cycles, none wrong | make regfile-clock-gates, make regfile-gating, runs 53 and 47 |
@@ -106,9 +106,10 @@ Open in release 1.1:
 - The meta file's clock pins arrive up to 1.4 ps later at SS and 3.7 ps later at FF
   than in release 1.0, against the aim of no later arrival; the data files' arrive
   earlier (runs/power_recovery.rst, section 2).
-- The release run on a clean clone is still to be made. An in-place run of the top's
-  sign-off with the release bars on the layouts of runs 45 and 49 (run 56) is
-  recorded in runs/power_recovery.rst, section 5.
+- The release run on a clean clone is still to be made. On the layouts of runs 45 and
+  49 in place, the top's sign-off with the release bars gave SIGNOFF PASS with 30
+  checks (run 56), and the partition's whole run gave SIGNOFF PASS with 28 checks
+  without them (run 51).
 - The top has 38,117 cells at synthesis against the ceiling of 32,000 in the sign-off
   limits (the size check allows 48,000). Specification section 1.1 gives the
   corrected estimate of 38,703 by part beside the first estimate of 16,000.
