@@ -37,7 +37,8 @@ VDD, VSS           Base-die bumps on a 50 um pitch for each rail    M9 mesh
 =================  ===============================================  ======================
 
 clk and reg_clk are asynchronous to each other, and no phase or frequency relation is
-required between them. All crossings are inside the SSU.
+required between them, except that reg_rst_n may be asserted without rst_n only while
+clk runs at least twice as fast as reg_clk. All crossings are inside the SSU.
 
 1.2 Reset sequencing
 --------------------
@@ -81,11 +82,11 @@ Each host port keeps a credit counter for its input buffer. The host must:
 * launch an element at most 4 cycles after it samples a credit, to reach the full rate
 * keep address bits [63:34] and [2:0] at zero, because other addresses are dropped
 
-A slower host is served correctly at a lower rate. An element sent without a credit is
-discarded and counted in OVERFLOW, whatever its address, and earns no credit. This
-includes an element captured before the host can have sampled its first credit. The
-SSU keeps the order of writes from one port to one address, and the order between
-ports is free (Tickhill-SSU Ports and Registers, section 2.4).
+A slower host is served correctly at a lower rate. An element sent without a credit
+breaks the protocol. It is discarded as Tickhill-SSU Ports and Registers, section 2.2
+describes. This includes an element captured before the host can have sampled its
+first credit. The SSU keeps the order of writes from one port to one address, and the
+order between ports is free (Tickhill-SSU Ports and Registers, section 2.4).
 
 The ingress budget is 590 ps outside the SSU, counted from the mean clock arrival at
 its registers, so the host should drive ingp_valid, ingp_addr, ingp_data and ingp_be
@@ -122,17 +123,20 @@ egress outputs in registers and drive egc_ready and egc_pre from registers.
 
 The register master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all
 four until a cycle in which reg_ack is 1. reg_ack is 1 for one cycle per access, and
-reg_rdata is valid in that cycle. The next access may start in the following cycle.
-Outside a reset an access ends at the fifth reg_clk edge, counted from the first edge
-that samples reg_req, and never takes more than 12 cycles.
+for a read reg_rdata is valid in that cycle. The next access may start in the
+following cycle. Outside a reset an access ends at the fifth reg_clk edge, counted
+from the first edge that samples reg_req, or at the sixth when the access starts in
+the cycle after the previous transfer, and never takes more than 12 cycles.
 
-An access made while rst_n is asserted waits. If rst_n is asserted while an access is
-pending, the access completes without effect once the clk domain leaves reset, with
-reg_rdata at zero, unless the clk domain acknowledged it before the front end saw the
-reset. Such an access completes normally, and a read returns its data. A write never
-has an effect that survives rst_n. A write that is pending when reg_rst_n is asserted
-may or may not take effect and is not acknowledged, so the register master should be
-reset with reg_rst_n. The register port budget is 4 ns of the 10 ns reg_clk period.
+An access made while rst_n is asserted waits. An access made less than 3 cycles of clk
+and 3 cycles of reg_clk after rst_n falls may complete as one pending at the reset. If
+rst_n is asserted while an access is pending, the access completes without effect once
+the clk domain leaves reset, with reg_rdata at zero, unless the clk domain acknowledged
+it before the front end saw the reset. Such an access completes normally, and a read
+returns its data. A write never has an effect that survives rst_n. A write that is
+pending when reg_rst_n is asserted may or may not take effect and is not acknowledged,
+so the register master should be reset with reg_rst_n. The register port budget is
+4 ns of the 10 ns reg_clk period.
 
 5 Scan
 ======

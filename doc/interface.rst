@@ -63,10 +63,11 @@ when rst_n is asserted is completed at the register port without taking effect
 (section 4.3).
 
 A reset of the reg_clk domain alone (reg_rst_n) clears only the register front
-end. Register contents, traffic and counters are not affected. A register write that
-is pending when reg_rst_n is asserted may or may not take effect, and a read is
-lost. No new access is accepted until the front end has seen the clk domain
-acknowledge the end of the interrupted access.
+end, and may be made only while clk runs at least twice as fast as reg_clk. Register
+contents, traffic and counters are not affected. A register write that is pending when
+reg_rst_n is asserted may or may not take effect, and a read is lost. No new access
+is accepted until the front end has seen the clk domain acknowledge the end of the
+interrupted access.
 
 No port accepts a transfer while the logic behind it is in reset. ingp_credit and
 egc_valid stay low, and egc_pre and reg_req are ignored, while the domain behind them
@@ -171,23 +172,25 @@ It takes part in the merge but writes no byte.
 
 The crossbar moves at most one element per cycle from each input buffer and at most
 one element per cycle into each partition. On a workload of four elements per cycle,
-with channel and bank uniformly random, rows within 64 per bank and every egress
-always ready, the SSU accepts at least 3,800 elements per 1,000 cycles.
+with channel, bank, column and slot uniformly random, rows within 64 per bank, byte
+enables 0xFF in 59% of elements, zero in 1% and uniformly random non-zero otherwise,
+and every egress always ready, the SSU accepts at least 3,800 elements per 1,000
+cycles.
 
 An element that meets no contention is written into its bank queue at edge 6, where
 the edge that captures it at the pins is edge 1, when every bank of its channel holds
 at least two bank credits at its decode. Otherwise it is written at edge 7. The
 latency never exceeds 7 edges and is the same for every channel.
 
-A partition whose egress is held can fill. Its 16 bank queues then hold 16 elements
-each, and the crossbar keeps elements for it in the input buffers. Once every input
-buffer is full of elements for held channels, all four ports stop accepting, since no
-credit returns. With one egress held, the elements for its channel that the SSU can
-hold are bounded by the bank credits (16 for each of 16 banks, which cover the bank
-queues and the elements on their way to them), the WINDOW_DEPTH entries of the
+A partition whose egress is held can fill. Its 16 bank queues then hold 15 or 16
+elements each, and the crossbar keeps elements for it in the input buffers. Once every
+input buffer is full of elements for held channels, all four ports stop accepting,
+since no credit returns. With one egress held, the elements for its channel that the
+SSU can hold are bounded by the bank credits (16 for each of 16 banks, which cover the
+bank queues and the elements on their way to them), the WINDOW_DEPTH entries of the
 window, the four line buffers, the egress register and its skid register, and 12 in
-each input buffer.
-Nothing is lost, and the ports resume in order once the egress is released.
+each input buffer. Nothing is lost, and the ports resume in order once the egress is
+released.
 
 3 Egress ports
 ==============
@@ -266,7 +269,7 @@ reg_we            in     1       1 for a write, 0 for a read
 reg_addr          in     16      Byte address, bits [1:0] ignored
 reg_wdata         in     32      Write data
 reg_ack           out    1       The access completes in this cycle
-reg_rdata         out    32      Read data, valid while reg_ack is 1
+reg_rdata         out    32      Read data, valid while reg_ack is 1 for a read
 ================  =====  ======  =========================================================
 
 4.2 Handshake
@@ -286,18 +289,21 @@ The front end passes each access to the clk domain through a four-phase handshak
 with held address and data. It starts an access only while the clk domain reports
 that it is out of reset and the previous handshake has ended.
 
-When rst_n is asserted while an access is pending, the access takes no effect. The
-front end completes it with reg_ack once the clk domain reports the end of its reset,
-with reg_rdata equal to zero. The exception is an access that the clk domain
-acknowledged before the front end saw the reset. It completes normally, a read
-returns its data, and a write is cleared by the reset. The clk domain ignores the request line after its reset
-until it has seen it low, so the interrupted access can never be performed late.
+An access made less than 3 cycles of clk and 3 cycles of reg_clk after rst_n falls may
+complete as one pending at the reset. When rst_n is asserted while an access is
+pending, the access takes no effect. The front end completes it with reg_ack once the
+clk domain reports the end of its reset, with reg_rdata equal to zero. The exception
+is an access that the clk domain acknowledged before the front end saw the reset. It
+completes normally, a read returns its data, and a write is cleared by the reset. The
+clk domain ignores the request line after its reset until it has seen it low, so the
+interrupted access can never be performed late.
 
 4.4 Register map
 ----------------
 
 The registers are listed in the following table. Addresses that are not listed read
-as zero and ignore writes. Every access is acknowledged.
+as zero and ignore writes. Bits outside a register's fields read as zero and ignore
+writes. Every access is acknowledged.
 
 =========  ================  ======  ==========  =========================================
 Address    Name              Access  Reset       Description
@@ -379,7 +385,8 @@ edge.
 Port               Dir    Width   Description
 =================  =====  ======  ==========================================================
 clk                in     1       Main clock
-rst_n              in     1       Synchronous reset from the top, active low
+rst_n              in     1       Synchronous reset from the top, active low, held
+                                  low for at least 16 cycles of clk
 test_mode          in     1       Test mode
 scan_en            in     1       Scan shift enable
 scan_in            in     2       Chain inputs
@@ -408,7 +415,8 @@ eg_pre             in     5       As egc_pre
 The top sends an element only to a bank queue with a free entry, and the partition
 never refuses one. It accepts one element per cycle. The top counts 16 credits for
 each bank, takes one for each element sent and returns one for each free pulse, so a
-bank queue can never overflow. Every input and output of the partition is registered
-inside it, except clk, the test pins, the scan chains and eg_ready. eg_ready reaches
-only the load enables of the egress register and its skid register, because a
+bank queue can never overflow. The free pulses follow the refill order of
+Tickhill-SSU Specification, section 5.2. Every input and output of the partition is
+registered inside it, except clk, the test pins, the scan chains and eg_ready. eg_ready
+reaches only the load enables of the egress register and its skid register, because a
 registered ready could not meet the handshake of section 3.1.

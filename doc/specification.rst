@@ -256,7 +256,8 @@ flow, and the RTL drives scan_out low.
 
 An access passes from reg_clk to clk through the four-phase handshake of
 ssu_reg_cdc. Outside a reset it takes 5 edges of reg_clk, counted from the first edge
-that samples reg_req to the transfer, against the specification's limit of 12.
+that samples reg_req to the transfer, or 6 when the access starts in the cycle after
+the previous transfer, against the specification's limit of 12.
 
 The counter events are registered before they are counted, so a counter changes one
 cycle after its event is registered. ACCEPTED, DROPPED and OVERFLOW change at the
@@ -476,9 +477,10 @@ the partition's tree, so the SRAMs are clocked a gate delay ahead of the registe
 ----------
 
 ssu_refill serves the non-empty bank queues in round-robin order, starting after the
-bank that it served last. While a window entry is free it reads the head of the
-chosen queue from the SRAMs and loads it into the lowest free entry, one entry per
-cycle. From then on the entry's data is held in window registers.
+bank that it served last. After reset it starts at bank 0. While a window entry is
+free it reads the head of the chosen queue from the SRAMs and loads it into the lowest
+free entry, one entry per cycle. From then on the entry's data is held in window
+registers.
 
 The refill sends exactly one free pulse for each entry that it moves, one cycle after
 the pop, in the cycle in which the window entry is loaded. There is at most one pulse
@@ -599,12 +601,12 @@ written.
 
 A row that keeps receiving hits can hold back an entry of another row of its bank. The
 window therefore counts the selections that do not gather the oldest entry. The count
-saturates at 255 and restarts when a selection gathers the oldest entry. When it
-reaches STARVE_LIMIT, and the limit is not 0, the next selection is the oldest entry
-whether it hits or not. STARVE_LIMIT at 0 disables forcing. At the reset value of
-0x20, the oldest entry is gathered by the 33rd selection at the latest. The limit
-reaches the window through two registers, one in the transport stage and one in the
-partition.
+saturates at 255 and restarts when a selection gathers the oldest entry. When the
+count is at or above STARVE_LIMIT, and the limit is not 0, the next selection is the
+oldest entry whether it hits or not. STARVE_LIMIT at 0 disables forcing. At the reset
+value of 0x20, the oldest entry is gathered by the 33rd selection at the latest. The
+limit reaches the window through two registers, one in the transport stage and one in
+the partition.
 
 6.3 Held egress
 ---------------
@@ -834,6 +836,8 @@ instances must meet these budgets.
 Paths between clk and reg_clk are bounded with a maximum delay of 1.176 ns, without
 clock latency, and carry no hold check. The held address and data are stable for at
 least two cycles of the receiving clock before they are used, so this bound is safe.
+During a reset of reg_clk alone this holds only while clk runs at least twice as fast
+as reg_clk, the condition of Tickhill-SSU Ports and Registers, section 1.3.
 
 10 Verification plan
 ====================
@@ -863,9 +867,11 @@ in the following table.
 =====================  ====================================================================
 Run                    Stimulus and check
 =====================  ====================================================================
-+test=workload         Four elements per cycle for at least 20,000 cycles, channel and
-                       bank uniformly random, rows within 64 per bank, egress always
-                       ready, host turnaround 4 cycles. It prints
++test=workload         Four elements per cycle for at least 20,000 cycles, channel,
+                       bank, column and slot uniformly random, rows within 64 per
+                       bank, byte enables 0xFF in 59% of elements, zero in 1% and
+                       uniformly random non-zero otherwise, egress always ready, host
+                       turnaround 4 cycles. It prints
                        ``FIGURE ingest_per_kcycle``, the elements taken with a credit
                        per 1,000 cycles over all four ports, which must be at least
                        3,800. With ``+carries``, uniform traffic then goes on until
